@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh  Build the top-level testbench and run its cases
+# ============================================================================
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+build=build/bench/verilator
+logs=build/bench/logs
+mkdir -p "$build" "$logs"
+
+# Build
+verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+    --top-module d2d_tb -Mdir "$build" \
+    -y rtl -y tb/models +libext+.sv \
+    tb/d2d_tb.sv > "$logs/build.log" 2>&1
+if [ $? -ne 0 ]; then
+    tail -n 20 "$logs/build.log"
+    echo "bench build failed, see $logs/build.log"
+    exit 1
+fi
+
+# Runs, in the order of the sign-off configuration
+if [ $# -gt 0 ]; then
+    runs=("$@")
+else
+    runs=(workload idle partial zero_limits fit_cases edges backpressure drain_start protocol reset config)
+fi
+
+failed=0
+printf '%-14s %-6s %8s\n' run result seconds
+for run in "${runs[@]}"; do
+    start=$(date +%s.%N)
+    "$build/Vd2d_tb" "+test=$run" +period_ns=6.25 > "$logs/$run.log" 2>&1
+    end=$(date +%s.%N)
+    if grep -q '^BENCH PASS' "$logs/$run.log" && ! grep -q 'BENCH FAIL\|%Error' "$logs/$run.log"; then
+        result=pass
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    printf "%-14s %-6s %8.2f\n" "$run" "$result" "$(awk "BEGIN { print $end - $start }")"
+done
+
+echo "$((${#runs[@]} - failed)) passed, $failed failed"
+[ "$failed" -eq 0 ]
