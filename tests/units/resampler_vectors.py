@@ -200,8 +200,7 @@ def expect(cycles):
     expected = [None] * len(cycles)
     active_x = [0] * SEGMENTS
     active_y = [0] * SEGMENTS
-    statistics = {"steps": 0, "below": 0, "above": 0, "zero": 0, "full": 0, "phase_x": set(), "phase_y": set(),
-                  "offset_x": set(), "offset_y": set()}
+    statistics = {"steps": 0, "below": 0, "above": 0, "zero": 0, "full": 0, "offset_x": set(), "offset_y": set()}
     for index, entry in enumerate(cycles):
         if not entry["reset_n"]:
             active_x = [0] * SEGMENTS
