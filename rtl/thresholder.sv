@@ -40,10 +40,11 @@ module thresholder (
     logic       stage_valid;
     logic       band_end;
     logic       update_valid;
+    logic       update_dark;
     logic [4:0] flush_count;
 
-    assign unit_enable = sample_valid || stage_valid || flag_valid || band_end
-                      || update_valid || swath_open || (flush_count != 5'd0);
+    assign unit_enable = sample_valid || stage_valid || flag_valid || band_end || update_valid
+                      || update_dark || swath_open || (flush_count != 5'd0);
 
     clock_gate unit_gate (
         .clock       (clk),
@@ -169,7 +170,6 @@ module thresholder (
     logic [13:0] word_sum;
     logic [1:0]  band_end_segment;
     logic [95:0] band_sum;
-    logic [11:0] update_mad;
     logic [1:0]  update_segment;
 
     assign stage_segment = stage_word[7:6];
@@ -208,55 +208,71 @@ module thresholder (
         end
     end
 
-    // MAD is the band sum divided by the 4096 pixels of a segment band
+    // One limit unit serves both polarities, bright in the first cycle after
+    // the band end and dark in the second. The next band of the segment
+    // starts at least 190 steps later.
+    logic [11:0] operand_mad;
+    logic [7:0]  operand_gain;
+    logic [11:0] operand_floor;
+    logic [11:0] next_limit;
+
     always_ff @(posedge unit_clock or negedge reset_n) begin
         if (!reset_n) begin
             update_valid   <= 1'b0;
+            update_dark    <= 1'b0;
             update_segment <= 2'd0;
-            update_mad     <= 12'd0;
         end else begin
             update_valid   <= band_end && !swath_open;
-            update_segment <= band_end_segment;
-            update_mad     <= band_sum[24*band_end_segment+12+:12];
+            update_dark    <= update_valid && !swath_open;
+            update_segment <= update_valid ? update_segment : band_end_segment;
         end
     end
 
-    logic [11:0] next_bright;
-    logic [11:0] next_dark;
+    // MAD is the band sum divided by the 4096 pixels of a segment band
+    always_ff @(posedge unit_clock) begin
+        if (band_end) begin
+            operand_mad   <= band_sum[24*band_end_segment+12+:12];
+            operand_gain  <= bright_gain[8*band_end_segment+:8];
+            operand_floor <= bright_floor[12*band_end_segment+:12];
+        end else if (update_valid) begin
+            operand_gain  <= dark_gain[8*update_segment+:8];
+            operand_floor <= dark_floor[12*update_segment+:12];
+        end
+    end
 
-    thresholder_limit bright_limit_unit (
-        .mad   (update_mad),
-        .gain  (bright_gain[8*update_segment+:8]),
-        .floor (bright_floor[12*update_segment+:12]),
-        .limit (next_bright)
-    );
-
-    thresholder_limit dark_limit_unit (
-        .mad   (update_mad),
-        .gain  (dark_gain[8*update_segment+:8]),
-        .floor (dark_floor[12*update_segment+:12]),
-        .limit (next_dark)
+    thresholder_limit limit_unit (
+        .mad   (operand_mad),
+        .gain  (operand_gain),
+        .floor (operand_floor),
+        .limit (next_limit)
     );
 
     for (genvar s = 0; s < 4; s++) begin : segment_limit
-        logic write;
+        logic write_bright;
+        logic write_dark;
 
-        assign write = update_valid && (update_segment == 2'(s)) && !swath_open;
+        assign write_bright = update_valid && (update_segment == 2'(s)) && !swath_open;
+        assign write_dark   = update_dark && (update_segment == 2'(s)) && !swath_open;
 
         always_ff @(posedge unit_clock or negedge reset_n) begin
             if (!reset_n) begin
                 band_zero[s] <= 1'b1;
             end else if (swath_open) begin
                 band_zero[s] <= 1'b1;
-            end else if (write) begin
+            end else if (write_dark) begin
                 band_zero[s] <= 1'b0;
             end
         end
 
         always_ff @(posedge unit_clock) begin
-            if (write) begin
-                limit_bright[12*s+:12] <= next_bright;
-                limit_dark[12*s+:12]   <= next_dark;
+            if (write_bright) begin
+                limit_bright[12*s+:12] <= next_limit;
+            end
+        end
+
+        always_ff @(posedge unit_clock) begin
+            if (write_dark) begin
+                limit_dark[12*s+:12] <= next_limit;
             end
         end
     end
