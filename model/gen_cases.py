@@ -1,0 +1,588 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  Top-level test cases from the reference model
+# ============================================================================
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from correlator import LINE_PIXELS, LINE_WORDS
+from d2d_model import FLAG_EXACT, FLAG_LATENCY, FLAG_SUBSEQUENCE, FLAG_THROUGHPUT, run
+from packer import MERGED, deliver, unpack
+from protocol import (CARE_MASK, CONFIG_IN_SWATH, EARLY_START, LINE_FORMAT, RECORD_CAP, REF_LINE_START,
+                      REF_SWATH_END, REF_SWATH_START, REF_VALID, SEGMENT_LIMITS, STREAM_MISMATCH,
+                      SWATH_END_FORMAT, TEST_CONFIG, TEST_LINE_START, TEST_SWATH_END, TEST_SWATH_START)
+from resampler import resample_row
+from scenes import ColumnAlternation, Flat, RowPattern, Scene, Texture
+from stimulus import SWATH_GAP, Stimulus, SwathCycles
+
+REPOSITORY  = Path(__file__).resolve().parent.parent
+CASE_ROOT   = REPOSITORY / "tests" / "cases"
+TAIL_MARGIN = 200
+HALF_RATE   = (1, 0)
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+@dataclass
+class Case:
+    stimulus: Stimulus
+    flags: int
+    checks: list = field(default_factory=list)
+
+
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__.removeprefix("case_")] = function
+    return function
+
+
+# ============================================================================
+# Common pieces
+# ============================================================================
+
+def limits_value(bright_gain=0x40, dark_gain=0x40, bright_floor=256, dark_floor=256):
+    return bright_gain | dark_gain << 8 | bright_floor << 16 | dark_floor << 28
+
+
+def start(config=()):
+    stimulus = Stimulus()
+    stimulus.reset(8)
+
+    # Valids stay low up to and including edge 3 after release
+    stimulus.idle(6)
+    for address, value in config:
+        stimulus.config(address, value)
+    stimulus.idle(4)
+    return stimulus
+
+
+def drifting_shifts(bands, base, drift):
+    """Per band and segment (sx, sy) in pixels, moving steadily from band to band."""
+    return [[(base[s][0] + drift[s][0] * band, base[s][1] + drift[s][1] * band) for s in range(4)]
+            for band in range(bands)]
+
+
+def textured_scene(rows, seed, shifts, defects, noise=3.0, texture=None):
+    scene = Scene(rows, seed)
+    scene.paint_regions(Texture(seed) if texture is None else texture, shifts, noise)
+    if defects:
+        scene.scatter(defects, range(rows), range(LINE_PIXELS))
+    return scene
+
+
+def fits_of(result, swath):
+    return result.stream.swaths[swath].trace["fits"]
+
+
+def end_records(records):
+    return [unpack(record) for record in records if record >> 63]
+
+
+def defect_count(records):
+    return sum(1 for record in records if not record >> 63)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+@case
+def case_workload():
+    config = [(SEGMENT_LIMITS + 1, limits_value(0x30, 0x30, 200, 200)),
+              (SEGMENT_LIMITS + 2, limits_value(0x50, 0x48, 300, 180))]
+    stimulus = start(config)
+    bands = 4
+    shifts = drifting_shifts(bands, base=[(0.05, 0.0), (0.1, 0.04), (-0.08, 0.02), (0.0, -0.05)],
+                             drift=[(0.16, -0.07), (-0.14, 0.09), (0.19, 0.06), (-0.17, -0.1)])
+    scene = textured_scene(16 * bands, 101, shifts, defects=320)
+    stimulus.swath(SwathCycles(scene.test, scene.ref))
+    stimulus.idle(64)
+
+    # Offsets must change from band to band (R1)
+    def check(result):
+        fits = fits_of(result, 0)
+        for segment in range(4):
+            measured = [(fits[(segment, band)].ox, fits[(segment, band)].oy) for band in range(bands)]
+            require(all(fit.update for fit in (fits[(segment, band)] for band in range(bands))),
+                    f"segment {segment}: a band without a fit")
+            require(len(set(measured)) == bands, f"segment {segment}: repeated offsets {measured}")
+    return Case(stimulus, FLAG_EXACT | FLAG_LATENCY | FLAG_THROUGHPUT, [check])
+
+
+@case
+def case_idle():
+    config = [(SEGMENT_LIMITS + 0, limits_value(0x20, 0x20, 100, 100)),
+              (CARE_MASK, 0x00FF00FF),
+              (RECORD_CAP, 64)]
+    stimulus = start(config)
+    stimulus.idle(4000)
+
+    def check(result):
+        require(not result.exact, "idle case produced records")
+    return Case(stimulus, FLAG_EXACT, [check])
+
+
+@case
+def case_partial():
+    care = 0x00003CFF
+    config = [(CARE_MASK, care)]
+    stimulus = start(config)
+    shifts = drifting_shifts(2, base=[(0.2, -0.1), (-0.3, 0.15), (0.4, 0.3), (-0.2, -0.2)],
+                             drift=[(0.1, 0.05), (0.12, -0.06), (0.0, 0.0), (0.0, 0.0)])
+    scene = textured_scene(32, 202, shifts, defects=0)
+
+    # Defects inside and outside the care area
+    scene.scatter(120, range(32), range(0, 512))
+    scene.scatter(60, range(32), range(512, LINE_PIXELS))
+    stimulus.swath(SwathCycles(scene.test, scene.ref, HALF_RATE))
+    stimulus.idle(64)
+
+    def check(result):
+        records = [unpack(record) for record in result.exact if not record >> 63]
+        require(records, "no records")
+        for record in records:
+            for lane in range(4):
+                if record["flags"] >> lane & 1:
+                    x = 4 * record["word"] + lane
+                    require(care >> (x // 32) & 1, f"record outside the care area at pixel {x}")
+        blocks = {(4 * record["word"]) // 32 for record in records}
+        require(blocks & set(range(10, 14)), "no record in the partial care byte")
+    return Case(stimulus, FLAG_EXACT | FLAG_LATENCY, [check])
+
+
+@case
+def case_zero_limits():
+    config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 0, 0)) for segment in range(4)]
+    stimulus = start(config)
+    shifts = [[(-2.3, -1.2), (1.7, 0.4), (-0.6, 1.3), (2.2, -0.8)],
+              [(-2.1, -1.4), (1.9, 0.2), (-0.9, 1.1), (2.45, -0.6)],
+              [(-1.8, -1.5), (2.1, 0.5), (-1.2, 0.9), (2.3, -0.3)]]
+    scene = textured_scene(48, 303, shifts, defects=80)
+    stimulus.swath(SwathCycles(scene.test, scene.ref))
+    stimulus.idle(64)
+
+    def check(result):
+        words = 48 * LINE_WORDS
+        records = defect_count(result.exact)
+        require(records > 0.9 * words, f"only {records} records of {words} words")
+        offsets = result.stream.swaths[0].trace["offsets"]
+        integers_x = {ox >> 5 for band in (1, 2) for ox, _ in offsets[band]}
+        integers_y = {oy >> 5 for band in (1, 2) for _, oy in offsets[band]}
+        require({-3, 2} <= integers_x, f"integer offsets across {integers_x}")
+        require({-2, 1} <= integers_y, f"integer offsets down {integers_y}")
+    return Case(stimulus, FLAG_EXACT | FLAG_LATENCY, [check])
+
+
+@case
+def case_fit_cases():
+    # Constant limits, so a wrong offset anywhere changes records
+    config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 40, 40)) for segment in range(4)]
+    stimulus = start(config)
+    scene = Scene(64, 404)
+    texture = Texture(41)
+    band = [np.arange(16 * b, 16 * b + 16) for b in range(4)]
+    segment = [np.arange(256 * s, 256 * s + 256) for s in range(4)]
+
+    # Segment 0: edge winner with fraction, then the zero-variance case of band 2 (R7)
+    smooth = Texture(47, shortest=10.0, longest=30.0, contrast=120.0)
+    scene.paint(smooth, (2.1, -1.3), np.arange(0, 32), segment[0], noise=2.0)
+    line = Texture(42)
+    scene.paint(line, (0.0, 1.0), band[3], segment[0], noise=2.0)
+    scene.paint(Flat(1500), rows=band[2], columns=segment[0], ref=False)
+    scene.paint(line, rows=[47], columns=segment[0], ref=False)
+
+    # Segment 1: fraction clamped beyond the range edge, a non-concave fit, then a flat test band
+    scene.paint(smooth, (-2.6, 1.6), band[0], segment[1], noise=2.0)
+    alternation = ColumnAlternation(Texture(43))
+    scene.paint(alternation, (2.0, 0.0), band[1], segment[1], noise=2.0)
+    scene.paint(Texture(44, contrast=4.0), (2.0, 0.0), band[2], segment[1])
+    scene.paint(Flat(2048), rows=band[2], columns=segment[1], ref=False)
+    scene.paint(alternation, (2.0, 0.0), band[3], segment[1], noise=2.0)
+
+    # Segment 2: no valid offset, then rows only (every shift across ties), then whole pixels
+    scene.paint(Texture(45, contrast=6.0), rows=band[0], columns=segment[2], ref=False)
+    rows_only = RowPattern(46, contrast=200.0)
+    scene.paint(rows_only, (0.0, 0.5), band[1], segment[2])
+    scene.paint(texture, (1.0, 0.0), np.arange(32, 64), segment[2], noise=2.0)
+
+    # Segment 3: ordinary drift
+    for b, shift in enumerate([(0.3, -0.2), (0.5, 0.1), (0.8, 0.3), (1.0, 0.4)]):
+        scene.paint(texture, shift, band[b], segment[3], noise=2.0)
+
+    # Reference columns that the windows reach across segment edges, painted last
+    scene.paint(Flat(1500), rows=np.arange(31, 48), columns=np.arange(0, 260), test=False)
+    scene.paint(Flat(2500), rows=np.arange(0, 17), columns=np.arange(510, 770), test=False)
+    scene.paint(rows_only, (0.0, 0.5), np.arange(17, 33), np.arange(510, 770), test=False)
+
+    scene.scatter(40, range(64), range(LINE_PIXELS), low=200, high=900)
+    stimulus.swath(SwathCycles(scene.test, scene.ref))
+    stimulus.idle(64)
+
+    def check(result):
+        fits = fits_of(result, 0)
+
+        # Zero-variance offsets take no part (R7)
+        r7 = fits[(0, 2)]
+        valid = [o for o in range(15) if r7.valid[o]]
+        require(valid == [10, 11, 12, 13, 14], f"R7 valid offsets {valid}")
+        require(r7.winner == (0, 1) and r7.oy == 32, f"R7 winner {r7.winner} {r7.oy}")
+
+        # Edge winners, one inside the half-pixel clamp and one at it
+        edge, clamped = fits[(0, 0)], fits[(1, 0)]
+        require(edge.winner == (2, -1) and 64 < edge.ox < 80 and edge.oy == -48, f"edge {edge.ox} {edge.oy}")
+        require(clamped.winner == (-2, 1) and clamped.ox == -80, f"clamp {clamped.ox} {clamped.oy}")
+
+        # Non-concave fit across
+        require(fits[(1, 1)].winner[0] == 2 and fits[(1, 1)].x_axis["reason"] == "not concave",
+                f"non-concave {fits[(1, 1)].winner} {fits[(1, 1)].x_axis}")
+
+        # Flat test band keeps the previous offset
+        require(fits[(1, 2)].reason == "flat test", f"flat {fits[(1, 2)].reason}")
+        offsets = result.stream.swaths[0].trace["offsets"]
+        require(offsets[3][1] == (fits[(1, 1)].ox, fits[(1, 1)].oy), "segment 1 band 3 offset")
+
+        # No valid offset, exact ties across, whole-pixel shift
+        require(fits[(2, 0)].reason == "no valid offset", f"no valid {fits[(2, 0)].reason}")
+        require(offsets[1][2] == (0, 0), "segment 2 band 1 offset")
+        require(fits[(2, 1)].winner[0] == 0 and fits[(2, 1)].x_axis.get("den") == 0,
+                f"ties {fits[(2, 1)].winner} {fits[(2, 1)].x_axis}")
+        require(fits[(2, 2)].winner == (1, 0), f"whole pixel {fits[(2, 2)].winner}")
+    return Case(stimulus, FLAG_EXACT, [check])
+
+
+@case
+def case_edges():
+    config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 200, 200)) for segment in range(4)]
+    stimulus = start(config)
+    shifts = [[(-1.7, -0.8), (0.4, 0.3), (-0.3, 0.5), (1.8, 0.7)]]
+    smooth = Texture(505, shortest=10.0, longest=30.0, contrast=120.0)
+    scene = textured_scene(32, 505, shifts, defects=0, texture=smooth)
+
+    # Hard steps between the rails make the interpolation overshoot
+    for row in range(18, 26):
+        for block in range(8):
+            value = 4095 if (row // 2 + block) % 2 else 0
+            scene.test[row, 640 + 4 * block:644 + 4 * block] = value
+            scene.ref[row, 640 + 4 * block:644 + 4 * block] = value
+
+    # Words 0 and 255 of consecutive lines, and the first and last rows (R4)
+    for row in range(32):
+        if row < 3 or row > 8:
+            amount = 1500 if row % 2 else -1500
+            scene.plant(row, 0, amount)
+            scene.plant(row, 3, -amount)
+            scene.plant(row, LINE_PIXELS - 1, amount)
+            scene.plant(row, LINE_PIXELS - 4, amount)
+    scene.scatter(60, range(32), range(LINE_PIXELS))
+    stimulus.swath(SwathCycles(scene.test, scene.ref))
+    stimulus.idle(64)
+
+    def check(result):
+        records = [unpack(record) for record in result.exact if not record >> 63]
+        for word in (0, LINE_WORDS - 1):
+            rows = {record["row"] for record in records if record["word"] == word}
+            require(set(range(9, 32)) <= rows, f"word {word} rows {sorted(rows)}")
+        swath = result.stream.swaths[0]
+        offsets = swath.trace["offsets"][1]
+        raw = resample_row(swath.trace["ref"], 20, offsets, 31, saturate=False)
+        require(raw.min() < 0 and raw.max() > 4095, "no saturation in the resampler")
+    return Case(stimulus, FLAG_EXACT | FLAG_LATENCY, [check])
+
+
+@case
+def case_backpressure():
+    stimulus = start()
+    shifts = [[(0.1, 0.0), (0.0, 0.1), (-0.1, 0.0), (0.0, -0.1)]]
+    first = textured_scene(32, 606, shifts, defects=500)
+    line = stimulus.swath(SwathCycles(first.test, first.ref))
+
+    # Ready stutters in the first rows, then stays low across two swath ends
+    rng = np.random.default_rng(607)
+    for row in range(4, 20):
+        base = line + row * LINE_WORDS
+        for offset in range(0, LINE_WORDS, 8):
+            if rng.random() < 0.4:
+                stimulus.set_ready(base + offset, base + offset + 8, 0)
+    stall = line + 24 * LINE_WORDS
+    stimulus.ready = 0
+    stimulus.set_ready(stall, len(stimulus), 0)
+    stimulus.idle(SWATH_GAP)
+
+    second = textured_scene(32, 608, shifts, defects=200)
+    stimulus.swath(SwathCycles(second.test, second.ref))
+    stimulus.idle(SWATH_GAP)
+
+    # A short swath abandoned while the second status still waits
+    third = textured_scene(5, 609, shifts, defects=0)
+    cycles = SwathCycles(third.test, third.ref)
+    cycles.set_bits(3, 10, TEST_CONFIG)
+    cycles.truncate(4, 0)
+    stimulus.swath(cycles)
+    stimulus.idle(300)
+    stimulus.ready = 1
+    stimulus.idle(200)
+
+    def check(result):
+        ends = end_records(result.logical)
+        require(len(ends) == 2, f"{len(ends)} end-of-swath records")
+        require(ends[0]["flags"] == 0 and ends[1]["flags"] == CONFIG_IN_SWATH | MERGED,
+                f"flags {[end['flags'] for end in ends]}")
+        require(result.delivery.counts[0].fifo_dropped > 0, "no record dropped at the FIFO")
+
+        # The outcome must not hang on the nominal pipeline delays
+        stream = result.stream
+        nominal = [header(status.record()) for status in result.delivery.ends]
+        for latency, delay in ((6, 12), (30, 60)):
+            other = deliver(stream.swaths, stream.ready, stream.resets, stream.total_edges, latency, delay)
+            require([header(status.record()) for status in other.ends] == nominal,
+                    f"end-of-swath records change with record latency {latency}")
+    return Case(stimulus, FLAG_SUBSEQUENCE, [check])
+
+
+def header(record):
+    return record >> 48, record >> 24 & 0xFF
+
+
+@case
+def case_drain_start():
+    stimulus = start()
+    shifts = [[(0.2, -0.15), (-0.2, 0.2), (0.25, 0.15), (-0.2, -0.2)],
+              [(0.35, -0.3), (-0.35, 0.3), (0.4, 0.3), (-0.35, -0.3)]]
+    first = textured_scene(32, 707, shifts, defects=60)
+    for row in range(29, 32):
+        for x in (40, 300, 520, 777, 1000):
+            first.plant(row, x, 1400)
+    stimulus.swath(SwathCycles(first.test, first.ref))
+    end_word = stimulus.last_swath_word
+
+    # Flat first band: no valid offset, so band 1 must be resampled with zero
+    second = Scene(32, 708)
+    second.paint(Flat(1800), rows=np.arange(0, 17))
+    second.paint(Texture(709), rows=np.arange(17, 32), noise=3.0)
+    second.scatter(30, range(0, 16), range(LINE_PIXELS))
+    second.scatter(60, range(16, 32), range(LINE_PIXELS))
+
+    # Tight limits for the new swath, so that any leftover offset floods its band 1
+    stimulus.idle(40)
+    for segment in range(4):
+        stimulus.config(SEGMENT_LIMITS + segment, limits_value(0, 0, 60, 60))
+    stimulus.idle_until(end_word + 400)
+    stimulus.swath(SwathCycles(second.test, second.ref), early=True)
+    stimulus.idle(64)
+
+    def check(result):
+        ends = end_records(result.logical)
+        require([end["flags"] for end in ends] == [EARLY_START, 0], f"flags {ends}")
+        old = result.stream.swaths[0].trace
+        require(all(old["offsets"][1][segment] != (0, 0) for segment in range(4)), "zero offsets in swath 1")
+        fits = fits_of(result, 1)
+        require(all(fits[(segment, 0)].reason == "no valid offset" for segment in range(4)), "band 0 fits")
+        require(result.stream.swaths[1].trace["offsets"][1] == [(0, 0)] * 4, "band 1 offsets")
+        drain_rows = {unpack(record)["row"] for record in result.logical
+                      if not record >> 63 and record >> 62 & 1}
+        require({29, 30} <= drain_rows, f"drain rows {sorted(drain_rows)}")
+    return Case(stimulus, FLAG_SUBSEQUENCE, [check])
+
+
+@case
+def case_protocol():
+    stimulus = start()
+    shifts = [[(0.0, 0.0)] * 4]
+    both_line_start = TEST_LINE_START | REF_LINE_START
+    both_swath_end = TEST_SWATH_END | REF_SWATH_END
+
+    # (name, erroneous word, bits to set, bits to clear, flags, complete rows)
+    errors = [
+        ("valid mismatch", (3, 200), 0, REF_VALID, STREAM_MISMATCH, 3),
+        ("marker mismatch", (4, 0), 0, REF_LINE_START, STREAM_MISMATCH, 4),
+        ("missing line start", (4, 0), 0, both_line_start, LINE_FORMAT, 4),
+        ("extra line start", (3, 77), both_line_start, 0, LINE_FORMAT, 3),
+        ("swath start inside", (4, 0), TEST_SWATH_START | REF_SWATH_START, 0, LINE_FORMAT, 4),
+        ("end before word 255", (3, 100), both_swath_end, 0, SWATH_END_FORMAT, 3),
+        ("end on row 3", (3, 255), both_swath_end, 0, SWATH_END_FORMAT, 3),
+        ("end on row 15", (15, 255), both_swath_end, 0, SWATH_END_FORMAT, 15),
+        ("config in swath", (3, 10), TEST_CONFIG, 0, CONFIG_IN_SWATH, 3),
+    ]
+    for number, (name, (row, word), set_bits, clear_bits, _, _) in enumerate(errors):
+        scene = textured_scene(row + 2, 800 + number, shifts, defects=0)
+        scene.scatter(12, range(0, 2), range(LINE_PIXELS), low=600)
+        cycles = SwathCycles(scene.test, scene.ref)
+        cycles.set_bits(row, word, set_bits)
+        cycles.clear_bits(row, word, clear_bits)
+
+        # A few ignored words after the error
+        cycles.truncate(row, word, extra=24)
+        stimulus.swath(cycles)
+        stimulus.idle(SWATH_GAP)
+
+    def check(result):
+        ends = end_records(result.logical)
+        require(len(ends) == len(errors), f"{len(ends)} end-of-swath records")
+        for end, (name, _, _, _, flags, rows) in zip(ends, errors):
+            require(end["flags"] == flags and end["rows"] == rows, f"{name}: {end}")
+        require(defect_count(result.logical) > 0, "no defect record ahead of the errors")
+    return Case(stimulus, FLAG_SUBSEQUENCE, [check])
+
+
+@case
+def case_reset():
+    config = [(SEGMENT_LIMITS + segment, limits_value(0x20, 0x20, 120, 120)) for segment in range(4)]
+    config.append((RECORD_CAP, 50))
+    stimulus = start(config)
+    shifts = [[(0.1, -0.05), (-0.1, 0.05), (0.05, 0.1), (-0.05, -0.1)]]
+
+    # Reset in row 20 of a swath whose defects all lie in its first rows
+    first = textured_scene(32, 901, shifts, defects=0)
+    first.scatter(60, range(0, 12), range(LINE_PIXELS))
+    cycles = SwathCycles(first.test, first.ref)
+    cycles.truncate(20, 100)
+    stimulus.swath(cycles)
+    stimulus.reset(5)
+
+    # Swath start at edge 4 after release
+    stimulus.idle(3)
+    second = textured_scene(32, 902, shifts, defects=150)
+    stimulus.swath(SwathCycles(second.test, second.ref))
+    stimulus.idle(SWATH_GAP + 100)
+
+    # Swath start at edge 2 after release, ignored with the rest of its words
+    stimulus.reset(5)
+    stimulus.idle(1)
+    third = textured_scene(2, 903, shifts, defects=20)
+    cycles = SwathCycles(third.test, third.ref)
+    cycles.clear_bits(1, 0, TEST_LINE_START | REF_LINE_START)
+    cycles.truncate(1, 40)
+    stimulus.swath(cycles)
+    stimulus.idle(64)
+
+    def check(result):
+        swaths = result.stream.swaths
+        require(len(swaths) == 2, f"{len(swaths)} swaths opened")
+        require(swaths[0].end_kind == "reset" and swaths[0].candidates, "first swath")
+        require(swaths[1].sequence == 1 and swaths[1].config.record_cap == 4096, "second swath state")
+        ends = end_records(result.exact)
+        require(len(ends) == 1 and ends[0]["rows"] == 32 and ends[0]["sequence"] == 1, f"ends {ends}")
+    return Case(stimulus, FLAG_EXACT, [check])
+
+
+@case
+def case_config():
+    first_config = [(SEGMENT_LIMITS + 0, limits_value(0x20, 0x30, 150, 200)),
+                    (SEGMENT_LIMITS + 2, limits_value(0x18, 0x28, 150, 90)),
+                    (CARE_MASK, 0xAB_F0F0_00FF),
+                    (RECORD_CAP, 0x7FFF_E000 | 40),
+                    (0x04, limits_value(0, 0, 4095, 4095)),
+                    (0x12, 0),
+                    (0x90, 0),
+                    (0xFF, 0)]
+    stimulus = start(first_config)
+    shifts = [[(0.1, 0.05), (-0.1, 0.1), (0.15, -0.05), (0.0, 0.1)]]
+
+    # Band 0 over the cap, band 1 under it
+    first = textured_scene(32, 1001, shifts, defects=0)
+    first.scatter(120, range(0, 16), range(LINE_PIXELS))
+    first.scatter(15, range(16, 29), range(LINE_PIXELS))
+    for row in range(29, 32):
+        for x in (20, 130, 555, 700, 900, 1010):
+            first.plant(row, x, -1300)
+    stimulus.swath(SwathCycles(first.test, first.ref))
+
+    # Written during the drain, so they must reach only the next swath
+    stimulus.idle(10)
+    stimulus.config(SEGMENT_LIMITS + 0, limits_value(0, 0, 4095, 4095))
+    stimulus.config(CARE_MASK, 0)
+    stimulus.config(RECORD_CAP, 0)
+    stimulus.idle(200)
+    stimulus.config(SEGMENT_LIMITS + 1, limits_value(0x10, 0x10, 60, 60))
+    stimulus.config(SEGMENT_LIMITS + 2, limits_value(0x08, 0x30, 100, 40))
+    stimulus.config(CARE_MASK, 0xFFFF_3C00)
+    stimulus.config(RECORD_CAP, 0x1_E003)
+    stimulus.idle(SWATH_GAP - 200)
+
+    second = textured_scene(32, 1002, shifts, defects=200)
+    stimulus.swath(SwathCycles(second.test, second.ref))
+    stimulus.idle(64)
+
+    def check(result):
+        swaths = result.stream.swaths
+        require(swaths[0].config.record_cap == 40 and swaths[1].config.record_cap == 3, "caps")
+        require(swaths[0].config.care_mask == 0xF0F000FF, "care mask field")
+        ends = end_records(result.exact)
+        require(all(end["dropped"] > 0 for end in ends), f"cap drops {ends}")
+        records = [unpack(record) for record in result.exact if not record >> 63]
+        drain = [record for record in records if record["sequence"] == 1 and record["row"] >= 29]
+        require(len(drain) >= 12, f"{len(drain)} drain records in the first swath")
+    return Case(stimulus, FLAG_EXACT, [check])
+
+
+# ============================================================================
+# Files
+# ============================================================================
+
+def generate(name, root, verbose=True):
+    built = CASES[name]()
+    stimulus = built.stimulus
+    result = run(stimulus.control, stimulus.test, stimulus.ref, 4000)
+
+    # Cycles after the stimulus: up to the last record, with a margin
+    last_edge = max([edge for edge, _, _, _ in result.delivery.records], default=0)
+    tail = max(0, last_edge - len(stimulus)) + TAIL_MARGIN
+    result = run(stimulus.control, stimulus.test, stimulus.ref, tail)
+
+    if built.flags & FLAG_EXACT:
+        require(result.exact == result.capped, f"{name}: output order depends on the FIFO")
+        expected = result.exact
+    else:
+        expected = result.logical
+    for check in built.checks:
+        check(result)
+
+    folder = Path(root) / name
+    folder.mkdir(parents=True, exist_ok=True)
+    stimulus.write(folder / "stimulus.hex")
+    (folder / "expected.hex").write_text("".join(f"{record:016x}\n" for record in expected))
+    meta = [len(stimulus), len(expected), built.flags, tail, 0, 0, 0, 0]
+    (folder / "meta.hex").write_text("".join(f"{value:08x}\n" for value in meta))
+
+    summary = {"name": name, "cycles": len(stimulus), "tail": tail, "records": len(expected),
+               "defects": defect_count(expected), "ends": len(expected) - defect_count(expected),
+               "flags": built.flags}
+    if verbose:
+        print(f"{name:12s} cycles {len(stimulus):6d} + {tail:4d}  records {len(expected):6d} "
+              f"({summary['defects']} defect, {summary['ends']} end)  flags {built.flags:x}")
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top-level test cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--root", default=str(CASE_ROOT))
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown cases {unknown}, known {list(CASES)}")
+    total = 0
+    for name in names:
+        total += generate(name, arguments.root)["cycles"]
+    print(f"total stimulus cycles {total}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
