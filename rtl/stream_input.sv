@@ -125,12 +125,16 @@ module stream_input (
     // ------------------------------------------------------------------------
 
     logic start_word;
+    logic config_word;
     logic opening;
     logic checking;
     logic early_start;
 
+    // Between swaths a word with test_config set is a configuration word,
+    // whatever its markers. After an abandon only a swath start is seen.
     assign start_word  = test_valid_q && test_swath_start_q && test_line_start_q;
-    assign opening     = start_word && (state != SWATH);
+    assign config_word = test_valid_q && test_config_q && (state == IDLE || state == DRAIN);
+    assign opening     = start_word && !config_word && (state != SWATH);
     assign checking    = opening || ((state == SWATH) && (test_valid_q || ref_valid_q));
     assign early_start = opening && (state == DRAIN);
 
@@ -157,23 +161,28 @@ module stream_input (
     logic [7:0] error_flags;
     logic       error;
 
-    assign stream_mismatch = (test_valid_q != ref_valid_q)
-                          || (test_valid_q && ((test_line_start_q  != ref_line_start_q)
-                                            || (test_swath_start_q != ref_swath_start_q)
-                                            || (test_swath_end_q   != ref_swath_end_q)));
+    // A word on one stream only is reported as a mismatch alone
+    logic both_valid;
 
-    assign line_format = test_valid_q && ((test_line_start_q != first_word)
-                                       || (test_swath_start_q && !opening));
+    assign both_valid = test_valid_q && ref_valid_q;
+
+    assign stream_mismatch = (test_valid_q != ref_valid_q)
+                          || (both_valid && ((test_line_start_q  != ref_line_start_q)
+                                          || (test_swath_start_q != ref_swath_start_q)
+                                          || (test_swath_end_q   != ref_swath_end_q)));
+
+    assign line_format = both_valid && ((test_line_start_q != first_word)
+                                     || (test_swath_start_q && !opening));
 
     // The last row must be 16n-1 with n of at least 2
-    assign swath_end_format = test_valid_q && test_swath_end_q
+    assign swath_end_format = both_valid && test_swath_end_q
                            && ((check_index != 8'd255)
                             || (check_row[3:0] != 4'd15)
                             || (check_row[13:4] == 10'd0));
 
-    assign config_in_swath = test_valid_q && test_config_q;
+    assign config_in_swath = both_valid && test_config_q;
 
-    assign row_overflow = test_valid_q && test_line_start_q && first_word && check_wrapped;
+    assign row_overflow = both_valid && test_line_start_q && first_word && check_wrapped;
 
     assign error_flags = {2'b00,
                           row_overflow,
@@ -325,8 +334,7 @@ module stream_input (
     // Outputs
     // ------------------------------------------------------------------------
 
-    assign config_write   = test_valid_q && test_config_q && !start_word
-                         && (state == IDLE || state == DRAIN);
+    assign config_write   = config_word;
     assign config_address = test_data_q[47:40];
     assign config_value   = test_data_q[39:0];
 

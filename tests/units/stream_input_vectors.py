@@ -98,10 +98,11 @@ class StreamInput:
 
     @staticmethod
     def errors(word, row, index, opening):
+        if word["tv"] != word["rv"]:
+            return MISMATCH
         flags = 0
-        if word["tv"] != word["rv"] or (word["tv"] and (word["tls"] != word["rls"]
-                                                         or word["tss"] != word["rss"]
-                                                         or word["tse"] != word["rse"])):
+        if word["tv"] and (word["tls"] != word["rls"] or word["tss"] != word["rss"]
+                           or word["tse"] != word["rse"]):
             flags |= MISMATCH
         if word["tv"]:
             if word["tls"] != (index == 0) or (word["tss"] and not opening):
@@ -134,7 +135,12 @@ class StreamInput:
         opened = False
         if word is not None:
             is_start = word["tv"] and word["tss"] and word["tls"]
-            if mode != "swath" and is_start:
+            is_config = word["tv"] and word["tcfg"] and mode in ("idle", "drain")
+            if is_config:
+                out["config_write"] = 1
+                out["config_address"] = word["test"] >> 40
+                out["config_value"] = word["test"] & ((1 << 40) - 1)
+            elif mode != "swath" and is_start:
                 opened = True
                 if mode == "drain":
                     primary.append((1, EARLY_START, self.rows_received(), self.sequence))
@@ -162,10 +168,6 @@ class StreamInput:
                         nxt.last_row = self.row
                         nxt.last_known = 1
                     nxt.accept(word, out)
-            elif mode in ("idle", "drain") and word["tv"] and word["tcfg"]:
-                out["config_write"] = 1
-                out["config_address"] = word["test"] >> 40
-                out["config_value"] = word["test"] & ((1 << 40) - 1)
 
         if mode == "drain" and not opened:
             out["word_valid"] = 1
@@ -343,7 +345,20 @@ def build(seed):
     s.swath(32, faults={(0, 0): lambda w: w.update(tse=1, rse=1)}, stop=(0, 4))
     s.idle(5)
 
-    # Faulty swath start with test_config after a complete drain
+    # One-stream word that also breaks the line format reports the mismatch only
+    s.swath(32, faults={(3, 7): lambda w: w.update(rv=0, tls=1, tcfg=1)}, stop=(3, 20))
+    s.idle(3)
+
+    # Configuration word with start markers during the drain and after an abandon
+    s.swath(32)
+    s.idle(40)
+    s.swath(32, faults={(0, 0): lambda w: w.update(tcfg=1)}, stop=(0, 1))
+    s.idle(800)
+    s.swath(32, faults={(3, 3): lambda w: w.update(tls=1, rls=1)}, stop=(3, 6))
+    s.swath(32, faults={(0, 0): lambda w: w.update(tcfg=1)}, stop=(0, 3))
+    s.idle(3)
+
+    # Configuration word with start markers after a complete drain
     s.swath(32)
     s.idle(800)
     s.swath(32, faults={(0, 0): lambda w: w.update(tcfg=1)}, stop=(0, 3))
