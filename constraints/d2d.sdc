@@ -1,0 +1,109 @@
+# ============================================================================
+# d2d.sdc  Timing constraints for the d2d macro, by mode
+# ============================================================================
+
+# Modes: func and shift as sign-off names them. The layout flow runs "flow",
+# which is func with scan_en left free, so that shift paths get hold repair
+# and scan_en a buffer tree in the same layout.
+if {[info exists SIGNOFF_MODE]} {
+    set timing_mode $SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
+} else {
+    set timing_mode flow
+}
+if {$timing_mode ni {func shift flow}} {
+    error "d2d.sdc: unknown mode $timing_mode"
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set clock_period [dict get {func 6.25 flow 6.25 shift 40.0} $timing_mode]
+
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 0.19 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+if {$timing_mode eq "func"} {
+    # Functional operation holds the scan flops on their data inputs
+    set_case_analysis 0 [get_ports scan_en]
+    # and the reset on its synchronizer
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$timing_mode eq "flow"} {
+    # The layout times the functional reset tree; in shift the same tree
+    # is fed from rst_n and bounded below
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$timing_mode eq "shift"} {
+    # Shift holds the scan flops on their scan inputs
+    set_case_analysis 1 [get_ports scan_en]
+    # and the reset on the pin, past the synchronizer
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set stream_inputs  [get_ports {test_* ref_* defect_ready}]
+set defect_outputs [get_ports {defect_data[*] defect_valid}]
+set scan_inputs    [get_ports {scan_in[*] scan_en scan_mode}]
+set scan_outputs   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Pixel streams and defect interface
+# ----------------------------------------------------------------------------
+# In shift mode these ports carry no data; they keep a delay at the shift
+# clock so that no endpoint is left unconstrained.
+set stream_input_budget  [dict get {func 2.8 flow 2.8 shift 10.0} $timing_mode]
+set defect_output_budget [dict get {func 3.1 flow 3.1 shift 10.0} $timing_mode]
+
+set_input_delay  {*}$outside -max $stream_input_budget  $stream_inputs
+set_input_delay  {*}$outside -min 0.0                   $stream_inputs
+set_output_delay {*}$outside -max $defect_output_budget $defect_outputs
+set_output_delay {*}$outside -min 0.0                   $defect_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# At the functional clock the scan ports get the stream budgets, which keeps
+# the scan_en tree short enough for shift without a second layout mode.
+set scan_input_budget  [dict get {func 2.8 flow 2.8 shift 10.0} $timing_mode]
+set scan_output_budget [dict get {func 3.1 flow 3.1 shift 10.0} $timing_mode]
+
+set_input_delay  {*}$outside -max $scan_input_budget  $scan_inputs
+set_input_delay  {*}$outside -min 0.0                 $scan_inputs
+set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
+set_output_delay {*}$outside -min 0.0                 $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+
+# rst_n is asynchronous to clk. Its release is retimed by the two-flop
+# reset synchronizer (and passed straight through only in scan mode), so
+# the pin keeps a bound on its wire and buffer delay instead of a cycle.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+
+# The assertion edge of rst_n has no hold relation to clk, for the same
+# reason, so its hold and removal checks are cut.
+set_false_path -hold -from [get_ports rst_n]
