@@ -43,26 +43,28 @@ module peak_fitter_multiplier #(
     end
 
     // ------------------------------------------------------------------------
-    // Half products
+    // Partial products, one per 8-bit slice of b
     // ------------------------------------------------------------------------
-    logic                half_valid;
-    logic [41:0]         low_half;
-    logic [41:0]         high_half;
-    logic [TAG_BITS-1:0] half_tag;
+    logic                slice_valid;
+    logic [37:0]         low_slice;
+    logic [37:0]         middle_slice;
+    logic [37:0]         high_slice;
+    logic [TAG_BITS-1:0] slice_tag;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            half_valid <= 1'b0;
+            slice_valid <= 1'b0;
         end else begin
-            half_valid <= operand_valid & ~flush;
+            slice_valid <= operand_valid & ~flush;
         end
     end
 
     always_ff @(posedge clk) begin
         if (operand_valid) begin
-            low_half  <= a_register * b_register[11:0];
-            high_half <= a_register * b_register[23:12];
-            half_tag  <= operand_tag;
+            low_slice    <= a_register * b_register[7:0];
+            middle_slice <= a_register * b_register[15:8];
+            high_slice   <= a_register * b_register[23:16];
+            slice_tag    <= operand_tag;
         end
     end
 
@@ -73,17 +75,17 @@ module peak_fitter_multiplier #(
         if (!reset_n) begin
             result_valid <= 1'b0;
         end else begin
-            result_valid <= half_valid & ~flush;
+            result_valid <= slice_valid & ~flush;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (half_valid) begin
-            product    <= {12'd0, low_half} + {high_half, 12'd0};
-            result_tag <= half_tag;
+        if (slice_valid) begin
+            product    <= {16'd0, low_slice} + {8'd0, middle_slice, 8'd0} + {high_slice, 16'd0};
+            result_tag <= slice_tag;
         end
     end
 
-    assign busy = operand_valid | half_valid | result_valid;
+    assign busy = operand_valid | slice_valid | result_valid;
 
 endmodule
