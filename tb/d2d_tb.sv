@@ -85,14 +85,23 @@ module d2d_tb;
     // Clock
     // ========================================================================
 
-    real  period_ns;
-    logic clk_enable;
+    real period_ns;
+
+    function automatic real period_from_plusargs();
+        real value;
+        if (!$value$plusargs("period_ns=%f", value)) begin
+            value = 6.25;
+        end
+        return value;
+    endfunction
 
     initial begin
-        clk = 1'b0;
-        wait (clk_enable === 1'b1);
+        real half_period;
+
+        half_period = period_from_plusargs() / 2.0;
+        clk         = 1'b0;
         forever begin
-            #(period_ns / 2.0);
+            #(half_period);
             clk = ~clk;
         end
     end
@@ -628,9 +637,7 @@ module d2d_tb;
             end
         end
 
-        if (!$value$plusargs("period_ns=%f", period_ns)) begin
-            period_ns = 6.25;
-        end
+        period_ns = period_from_plusargs();
         if (!load_case()) begin
             $display("BENCH FAIL: %s", first_failure);
             $finish;
@@ -657,7 +664,6 @@ module d2d_tb;
         drive(stimulus[0]);
         previous_rst_n = stimulus[0][105];
         track_input(stimulus[0], 1);
-        clk_enable = 1'b1;
         @(posedge clk);
 
         // Inputs change a tenth of a period after the edge so that they never race gated clocks
