@@ -37,18 +37,15 @@ module line_buffers (
     //   b+2                    step j at the outputs
     //
     // Step 255 is issued in the cycle after L/255, which may also carry L+1/0.
-    // No reference read is made while L/255 is on word_*: word 0 of every
-    // window row is taken from the first-word registers, because the SRAM of
-    // row L is still being written in that cycle. The SRAM output is consumed
-    // one cycle after its read register is loaded at the earliest, and it is
-    // overwritten two cycles after the next read, so any gap between words
-    // is allowed. Drain words behave as live words without writes.
+    // No reference read is made while L/255 is on word_*, because the SRAM
+    // of row L is still being written. Word 0 of every window row comes from
+    // the first-word registers instead. A read made in cycle a stays in its
+    // read register from the end of cycle a+1 until the end of the cycle
+    // after the next read, which is never before b, so any gap between words
+    // is allowed. Drain words act as live words without writes.
     // ------------------------------------------------------------------------
 
     localparam int WIDTH = 48;
-
-    // The drain lines are counted from word_live, so last_row and
-    // last_row_known are left unused.
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -59,20 +56,17 @@ module line_buffers (
         word_needed = active[index[7:6]] | (index[5:0] == 6'd0) | (index[5:0] == 6'd63);
     endfunction
 
-    function automatic logic [2:0] slot_before(input logic [2:0] slot, input logic [2:0] distance);
-        logic [3:0] sum;
-        sum = {1'b0, slot} + 4'd7 - {1'b0, distance};
-        if (sum >= 4'd7) begin
-            slot_before = 3'(sum - 4'd7);
-        end else begin
-            slot_before = sum[2:0];
+    // Slots are one-hot. Row L-d sits d places below the slot of row L.
+    function automatic logic [6:0] slot_below(input logic [6:0] slot, input int distance);
+        for (int k = 0; k < 7; k++) begin
+            slot_below[k] = slot[(k + distance) % 7];
         end
     endfunction
 
     // Window row r shows row L - max(min(6-r, above), drain), which is
-    // clampy(L-6+r). Bit 7 selects the live word, bits 6:0 an SRAM.
-    function automatic logic [7:0] row_source(input int r, input logic [2:0] slot,
-                                              input logic [2:0] above, input logic [1:0] drain);
+    // clampy(L-6+r), with above = min(L, 6) and drain = L - Lmax in the drain
+    function automatic logic [6:0] row_distance(input int r, input logic [2:0] above,
+                                                input logic [1:0] drain);
         logic [2:0] distance;
         distance = 3'(6 - r);
         if (above < distance) begin
@@ -81,20 +75,29 @@ module line_buffers (
         if ({1'b0, drain} > distance) begin
             distance = {1'b0, drain};
         end
-        if (distance == 3'd0) begin
-            row_source = 8'h80;
-        end else begin
-            row_source = 8'(1) << slot_before(slot, distance);
+        row_distance = 7'(1) << distance;
+    endfunction
+
+    // Bit 7 selects the live word, bits 6:0 an SRAM
+    function automatic logic [7:0] row_source(input int r, input logic [6:0] slot,
+                                              input logic [2:0] above, input logic [1:0] drain);
+        logic [6:0] distance;
+        distance = row_distance(r, above, drain);
+        row_source = {distance[0], 7'd0};
+        for (int d = 1; d < 7; d++) begin
+            if (distance[d]) begin
+                row_source[6:0] = row_source[6:0] | slot_below(slot, d);
+            end
         end
     endfunction
 
-    function automatic logic [6:0] reference_reads(input logic [2:0] slot, input logic [2:0] above,
-                                                   input logic [1:0] drain);
-        logic [7:0] source;
+    // Rows above row L that a live line reads
+    function automatic logic [6:0] reference_reads(input logic [6:0] slot, input logic [2:0] above);
         reference_reads = 7'd0;
-        for (int r = 0; r < 7; r++) begin
-            source = row_source(r, slot, above, drain);
-            reference_reads = reference_reads | source[6:0];
+        for (int d = 1; d < 7; d++) begin
+            if (above >= 3'(d)) begin
+                reference_reads = reference_reads | slot_below(slot, d);
+            end
         end
     endfunction
 
@@ -107,19 +110,16 @@ module line_buffers (
         res_row_valid = above >= 3'd3;
     endfunction
 
-    function automatic logic [3:0] test_reads(input logic [1:0] slot, input logic [2:0] above,
-                                              input logic [1:0] drain);
-        test_reads = 4'd0;
-        if (corr_row_valid(above, drain)) begin
-            test_reads[slot - 2'd1] = 1'b1;
-        end
-        if (res_row_valid(above)) begin
-            test_reads[slot + 2'd1] = 1'b1;
-        end
+    function automatic logic [3:0] corr_slot(input logic [3:0] slot);
+        corr_slot = {slot[0], slot[3:1]};
     endfunction
 
-    function automatic logic [2:0] slot_after(input logic [2:0] slot);
-        slot_after = (slot == 3'd6) ? 3'd0 : slot + 3'd1;
+    function automatic logic [3:0] res_slot(input logic [3:0] slot);
+        res_slot = {slot[2:0], slot[3]};
+    endfunction
+
+    function automatic logic [3:0] test_reads(input logic [3:0] slot, input logic [2:0] above);
+        test_reads = ({4{above != 3'd0}} & corr_slot(slot)) | ({4{res_row_valid(above)}} & res_slot(slot));
     endfunction
 
     function automatic logic [2:0] above_after(input logic [2:0] above);
@@ -135,10 +135,15 @@ module line_buffers (
     // ------------------------------------------------------------------------
     logic unit_clock;
     logic unit_enable;
+    logic line_started;
     logic tail_pending;
     logic stage_valid;
 
-    assign unit_enable = word_valid | swath_open | tail_pending | stage_valid | step_valid;
+    // The gate stays open in reset. A reset that is low from time zero has
+    // no falling edge in two-state simulation and would otherwise never
+    // reach these flops.
+    assign unit_enable = !reset_n | word_valid | swath_open | line_started | tail_pending
+                       | stage_valid | step_valid;
 
     clock_gate unit_gate (
         .clock       (clk),
@@ -156,134 +161,134 @@ module line_buffers (
     logic       word_last;
     logic [7:0] next_index;
     logic       here_needed;
-    logic       ahead_needed;
 
-    assign line_start   = word_valid & (word_index == 8'd0);
-    assign swath_first  = line_start & (word_row == 14'd0);
-    assign live_word    = word_valid & word_live;
-    assign word_last    = word_index == 8'd255;
-    assign next_index   = word_index + 8'd1;
-    assign here_needed  = word_needed(word_index, segment_active);
-    assign ahead_needed = word_needed(next_index, segment_active) & !word_last;
+    assign line_start  = word_valid & (word_index == 8'd0);
+    assign swath_first = line_start & (word_row == 14'd0);
+    assign live_word   = word_valid & word_live;
+    assign word_last   = word_index == 8'd255;
+    assign next_index  = word_index + 8'd1;
+    assign here_needed = word_needed(word_index, segment_active);
+
+    // SRAM enables are decoded from the index that the next word will carry,
+    // so that word_valid and word_live are their only late inputs. The guess
+    // fails only for a swath start after an unfinished line. No read is used
+    // there, and swath_open, which comes with that word, forces its test write.
+    logic [1:0] next_segment;
+    logic       next_edge;
+    logic       next_before_edge;
+    logic       next_last;
+    logic       here_read;
+    logic       ahead_read;
+
+    // Next word i+1 is an edge word when i[5:0] is 62 or 63, and the word
+    // after it when i[5:0] is 61 or 62
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            next_segment     <= 2'd0;
+            next_edge        <= 1'b1;
+            next_before_edge <= 1'b0;
+            next_last        <= 1'b0;
+        end else if (word_valid) begin
+            next_segment     <= word_index[7:6] + {1'b0, word_index[5:0] == 6'd63};
+            next_edge        <= word_index[5:1] == 5'h1f;
+            next_before_edge <= (word_index[5:0] == 6'd61) | (word_index[5:0] == 6'd62);
+            next_last        <= word_index == 8'd254;
+        end
+    end
+
+    assign here_read  = segment_active[next_segment] | next_edge;
+    assign ahead_read = (segment_active[next_segment] | next_before_edge) & !next_last;
 
     // ------------------------------------------------------------------------
     // Line state
     // ------------------------------------------------------------------------
-    logic [2:0]  line_slot;
-    logic [1:0]  line_test_slot;
+
+    // A line start is due when the last word was word 255. The SRAM enables
+    // use this register instead of decoding word_index, which arrives late.
+    // A swath start that follows an unfinished line is not due, and there
+    // the slots simply do not advance, so enables and slots still agree.
+    // The drain lines are counted from word_live, so last_row and
+    // last_row_known are not used.
+    logic        line_start_due;
+    logic [6:0]  line_slot;
+    logic [3:0]  line_test_slot;
     logic [2:0]  line_above;
     logic [1:0]  line_drain;
     logic [13:0] line_row;
     logic [6:0]  line_reference_read;
-    logic [6:0]  line_reference_write;
     logic [3:0]  line_test_read;
-    logic [3:0]  line_test_write;
-
-    // Access masks of the line after this one, ready before its word 0
-    logic [6:0]  following_live_reference_read;
-    logic [6:0]  following_drain_reference_read;
-    logic [3:0]  following_live_test_read;
-    logic [3:0]  following_drain_test_read;
-    logic [6:0]  following_reference_write;
-    logic [3:0]  following_test_write;
-
-    logic [2:0]  new_slot;
-    logic [1:0]  new_test_slot;
-    logic [2:0]  new_above;
-    logic [1:0]  new_drain;
-    logic [2:0]  following_slot;
-    logic [1:0]  following_test_slot;
+    logic [6:0]  following_slot;
+    logic [3:0]  following_test_slot;
+    logic [6:0]  following_reference_read;
+    logic [3:0]  following_test_read;
     logic [2:0]  following_above;
-    logic [1:0]  following_drain;
 
-    always_comb begin
-        if (swath_first) begin
-            new_slot      = 3'd0;
-            new_test_slot = 2'd0;
-            new_above     = 3'd0;
-            new_drain     = 2'd0;
-        end else begin
-            new_slot      = slot_after(line_slot);
-            new_test_slot = line_test_slot + 2'd1;
-            new_above     = above_after(line_above);
-            new_drain     = word_live ? 2'd0 : drain_after(line_drain);
-        end
+    assign following_slot      = {line_slot[5:0], line_slot[6]};
+    assign following_test_slot = {line_test_slot[2:0], line_test_slot[3]};
 
-        following_slot      = slot_after(new_slot);
-        following_test_slot = new_test_slot + 2'd1;
-        following_above     = above_after(new_above);
-        following_drain     = drain_after(new_drain);
-    end
-
-    // Access masks of the word on word_*
-    logic [6:0] reference_read_mask;
-    logic [6:0] reference_write_mask;
-    logic [3:0] test_read_mask;
-    logic [3:0] test_write_mask;
-
-    always_comb begin
-        if (!line_start) begin
-            reference_read_mask  = line_reference_read;
-            reference_write_mask = line_reference_write;
-            test_read_mask       = line_test_read;
-            test_write_mask      = line_test_write;
-        end else if (swath_first) begin
-            reference_read_mask  = 7'd0;
-            reference_write_mask = 7'd1;
-            test_read_mask       = 4'd0;
-            test_write_mask      = 4'd1;
-        end else if (word_live) begin
-            reference_read_mask  = following_live_reference_read;
-            reference_write_mask = following_reference_write;
-            test_read_mask       = following_live_test_read;
-            test_write_mask      = following_test_write;
-        end else begin
-            reference_read_mask  = following_drain_reference_read;
-            reference_write_mask = following_reference_write;
-            test_read_mask       = following_drain_test_read;
-            test_write_mask      = following_test_write;
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            line_start_due <= 1'b1;
+        end else if (word_valid) begin
+            line_start_due <= word_last;
         end
     end
 
     always_ff @(posedge unit_clock or negedge reset_n) begin
         if (!reset_n) begin
-            line_slot                      <= 3'd0;
-            line_test_slot                 <= 2'd0;
-            line_above                     <= 3'd0;
-            line_drain                     <= 2'd0;
-            line_row                       <= 14'd0;
-            line_reference_read            <= 7'd0;
-            line_reference_write           <= 7'd0;
-            line_test_read                 <= 4'd0;
-            line_test_write                <= 4'd0;
-            following_live_reference_read  <= 7'd0;
-            following_drain_reference_read <= 7'd0;
-            following_live_test_read       <= 4'd0;
-            following_drain_test_read      <= 4'd0;
-            following_reference_write      <= 7'd0;
-            following_test_write           <= 4'd0;
+            line_slot           <= 7'd1;
+            line_test_slot      <= 4'd1;
+            line_above          <= 3'd0;
+            line_drain          <= 2'd0;
+            line_row            <= 14'd0;
+            line_reference_read <= 7'd0;
+            line_test_read      <= 4'd0;
         end else if (line_start) begin
-            line_slot                      <= new_slot;
-            line_test_slot                 <= new_test_slot;
-            line_above                     <= new_above;
-            line_drain                     <= new_drain;
-            line_row                       <= word_row;
-            line_reference_read            <= reference_read_mask;
-            line_reference_write           <= reference_write_mask;
-            line_test_read                 <= test_read_mask;
-            line_test_write                <= test_write_mask;
-            following_live_reference_read  <= reference_reads(following_slot, following_above, 2'd0);
-            following_drain_reference_read <= reference_reads(following_slot, following_above, following_drain);
-            following_live_test_read       <= test_reads(following_test_slot, following_above, 2'd0);
-            following_drain_test_read      <= test_reads(following_test_slot, following_above, following_drain);
-            following_reference_write      <= 7'(1) << following_slot;
-            following_test_write           <= 4'(1) << following_test_slot;
+            if (line_start_due) begin
+                line_slot      <= following_slot;
+                line_test_slot <= following_test_slot;
+            end
+            line_row <= word_row;
+            if (swath_first) begin
+                line_above          <= 3'd0;
+                line_drain          <= 2'd0;
+                line_reference_read <= 7'd0;
+                line_test_read      <= 4'd0;
+            end else begin
+                line_above          <= above_after(line_above);
+                line_drain          <= word_live ? 2'd0 : drain_after(line_drain);
+                line_reference_read <= following_reference_read;
+                line_test_read      <= following_test_read;
+            end
+        end
+    end
+
+    // Reads of the next line, set up in the cycle after a line start. Drain
+    // lines read the same SRAMs as a live line. The rows beyond Lmax that
+    // this adds are never selected and no SRAM is written in the drain.
+    assign following_above = above_after(line_above);
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            line_started             <= 1'b0;
+            following_reference_read <= 7'd0;
+            following_test_read      <= 4'd0;
+        end else begin
+            line_started <= line_start;
+            if (line_started) begin
+                following_reference_read <= reference_reads(following_slot, following_above);
+                following_test_read      <= test_reads(following_test_slot, following_above);
+            end
         end
     end
 
     // ------------------------------------------------------------------------
     // SRAM accesses
     // ------------------------------------------------------------------------
+    logic [6:0]       reference_read_mask;
+    logic [6:0]       reference_write_mask;
+    logic [3:0]       test_read_mask;
+    logic [3:0]       test_write_mask;
     logic [6:0]       reference_read;
     logic [6:0]       reference_write;
     logic [7:0]       reference_address [7];
@@ -292,11 +297,16 @@ module line_buffers (
     logic [3:0]       test_write;
     logic [WIDTH-1:0] test_data [4];
 
-    // Word 0 is served by the first-word registers and is never written
-    assign reference_write = {7{live_word & here_needed & !line_start}} & reference_write_mask;
-    assign reference_read  = {7{word_valid & ahead_needed}} & reference_read_mask;
-    assign test_write      = {4{live_word & here_needed}} & test_write_mask;
-    assign test_read       = {4{word_valid & here_needed}} & test_read_mask;
+    // Word 0 is served by the first-word registers and is not written
+    assign reference_read_mask  = line_start_due ? following_reference_read : line_reference_read;
+    assign reference_write_mask = line_start_due ? 7'd0 : line_slot;
+    assign test_read_mask       = line_start_due ? following_test_read : line_test_read;
+    assign test_write_mask      = line_start_due ? following_test_slot : line_test_slot;
+
+    assign reference_read  = {7{word_valid & ahead_read}} & reference_read_mask;
+    assign reference_write = {7{live_word & here_read}} & reference_write_mask;
+    assign test_read       = {4{word_valid & here_read}} & test_read_mask;
+    assign test_write      = {4{live_word & (here_read | swath_open)}} & test_write_mask;
 
     generate
         for (genvar k = 0; k < 7; k++) begin : reference_slot
@@ -304,6 +314,7 @@ module line_buffers (
 
             line_ram #(.WIDTH(WIDTH)) reference_ram (
                 .clock      (clk),
+                .scan_en    (scan_en),
                 .select     (reference_read[k] | reference_write[k]),
                 .write      (reference_write[k]),
                 .read       (reference_read[k]),
@@ -316,6 +327,7 @@ module line_buffers (
         for (genvar k = 0; k < 4; k++) begin : test_slot
             line_ram #(.WIDTH(WIDTH)) test_ram (
                 .clock      (clk),
+                .scan_en    (scan_en),
                 .select     (test_read[k] | test_write[k]),
                 .write      (test_write[k]),
                 .read       (test_read[k]),
@@ -340,18 +352,34 @@ module line_buffers (
 
     // First words follow the window rows, which move up by one at each line
     // start. Row 6 keeps its word in the drain, where it repeats row Lmax.
-    always_ff @(posedge unit_clock) begin
-        if (line_start) begin
-            for (int r = 0; r < 6; r++) begin
-                if (swath_first) begin
-                    first_word[r] <= word_ref;
-                end else begin
-                    first_word[r] <= first_word[r + 1];
-                end
-            end
-            if (word_live) begin
-                first_word[6] <= word_ref;
-            end
+    // At a swath start rows 0-5 copy row 6 one cycle later, which keeps
+    // word_row off this wide multiplexer. Step 0 needs them two cycles later.
+    logic [5:0] swath_started;
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            swath_started <= 6'd0;
+        end else begin
+            swath_started <= {6{swath_first}};
+        end
+    end
+
+    // Synthesis left these 288 flops ungated, hence the explicit gate
+    logic first_clock;
+
+    clock_gate first_gate (
+        .clock       (clk),
+        .enable      (line_start | swath_started[0]),
+        .test_enable (scan_en),
+        .gated_clock (first_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+        for (int r = 0; r < 6; r++) begin
+            first_word[r] <= swath_started[r] ? first_word[6] : first_word[r + 1];
+        end
+        if (line_start & word_live) begin
+            first_word[6] <= word_ref;
         end
     end
 
@@ -370,81 +398,96 @@ module line_buffers (
         if (!reset_n) begin
             tail_pending <= 1'b0;
         end else begin
-            tail_pending <= word_valid & word_last & !swath_open;
+            tail_pending <= word_valid & word_last;
         end
     end
 
     // ------------------------------------------------------------------------
     // Stage 1: read registers and row sources
     // ------------------------------------------------------------------------
-    logic        stage_first;
-    logic        stage_last;
+
+    // The first and last flags are kept once per row, column group and
+    // lane, because together they select 1008 bits
+    logic [27:0] stage_first_left;
+    logic [27:0] stage_first_middle;
+    logic [27:0] stage_last;
     logic [7:0]  stage_word;
     logic [13:0] stage_row;
     logic        stage_corr_valid;
     logic        stage_res_valid;
+    logic        stage_fetch;
+    logic        stage_test_fetch;
     logic [7:0]  stage_source [7];
     logic [3:0]  stage_corr_source;
     logic [3:0]  stage_res_source;
 
+    // Only stage_valid qualifies the rest, which loads in every cycle. Line
+    // state changes at the edge that ends a line start, so a step issued in
+    // that cycle still samples its own line.
     always_ff @(posedge unit_clock or negedge reset_n) begin
         if (!reset_n) begin
-            stage_valid       <= 1'b0;
-            stage_first       <= 1'b0;
-            stage_last        <= 1'b0;
-            stage_word        <= 8'd0;
-            stage_row         <= 14'd0;
-            stage_corr_valid  <= 1'b0;
-            stage_res_valid   <= 1'b0;
-            stage_corr_source <= 4'd0;
-            stage_res_source  <= 4'd0;
+            stage_valid        <= 1'b0;
+            stage_first_left   <= 28'd0;
+            stage_first_middle <= 28'd0;
+            stage_last         <= 28'd0;
+            stage_word         <= 8'd0;
+            stage_row          <= 14'd0;
+            stage_corr_valid   <= 1'b0;
+            stage_res_valid    <= 1'b0;
+            stage_fetch        <= 1'b0;
+            stage_test_fetch   <= 1'b0;
+            stage_corr_source  <= 4'd0;
+            stage_res_source   <= 4'd0;
             for (int r = 0; r < 7; r++) begin
                 stage_source[r] <= 8'd0;
             end
         end else begin
-            stage_valid <= issue;
-            if (issue) begin
-                stage_first      <= issue_word == 8'd0;
-                stage_last       <= tail_pending;
-                stage_word       <= issue_word;
-                stage_row        <= line_row;
-                stage_corr_valid <= corr_row_valid(line_above, line_drain);
-                stage_res_valid  <= res_row_valid(line_above);
+            stage_valid        <= issue;
+            stage_first_left   <= {28{issue_word == 8'd0}};
+            stage_first_middle <= {28{issue_word == 8'd0}};
+            stage_last         <= {28{tail_pending}};
+            stage_word         <= issue_word;
+            stage_row          <= line_row;
+            stage_corr_valid   <= corr_row_valid(line_above, line_drain);
+            stage_res_valid    <= res_row_valid(line_above);
 
-                // Sources of word j+1, none where that word was not read
-                for (int r = 0; r < 7; r++) begin
-                    if (tail_pending | !here_needed) begin
-                        stage_source[r] <= 8'd0;
-                    end else begin
-                        stage_source[r] <= row_source(r, line_slot, line_above, line_drain);
-                    end
-                end
+            // Word j+1 was read only if it is kept, word j of the test rows likewise
+            stage_fetch      <= here_needed & !tail_pending;
+            stage_test_fetch <= issue_needed;
 
-                stage_corr_source <= 4'd0;
-                stage_res_source  <= 4'd0;
-                if (issue_needed & corr_row_valid(line_above, line_drain)) begin
-                    stage_corr_source <= 4'(1) << (line_test_slot - 2'd1);
-                end
-                if (issue_needed & res_row_valid(line_above)) begin
-                    stage_res_source <= 4'(1) << (line_test_slot + 2'd1);
-                end
+            for (int r = 0; r < 7; r++) begin
+                stage_source[r] <= row_source(r, line_slot, line_above, line_drain);
             end
+            stage_corr_source <= {4{corr_row_valid(line_above, line_drain)}} & corr_slot(line_test_slot);
+            stage_res_source  <= {4{res_row_valid(line_above)}} & res_slot(line_test_slot);
         end
     end
 
     // ------------------------------------------------------------------------
     // Window next
     // ------------------------------------------------------------------------
+    logic [7:0]       fetch_source [7];
+    logic [3:0]       corr_fetch_source;
+    logic [3:0]       res_fetch_source;
     logic [WIDTH-1:0] new_word [7];
     logic [1007:0]    window_next;
     logic [WIDTH-1:0] corr_next;
     logic [WIDTH-1:0] res_next;
 
+    // Words that were not read come out as zero
     always_comb begin
         for (int r = 0; r < 7; r++) begin
-            new_word[r] = {WIDTH{stage_source[r][7]}} & live_reference;
+            fetch_source[r] = stage_source[r] & {8{stage_fetch}};
+        end
+        corr_fetch_source = stage_corr_source & {4{stage_test_fetch}};
+        res_fetch_source  = stage_res_source & {4{stage_test_fetch}};
+    end
+
+    always_comb begin
+        for (int r = 0; r < 7; r++) begin
+            new_word[r] = {WIDTH{fetch_source[r][7]}} & live_reference;
             for (int k = 0; k < 7; k++) begin
-                new_word[r] = new_word[r] | ({WIDTH{stage_source[r][k]}} & reference_data[k]);
+                new_word[r] = new_word[r] | ({WIDTH{fetch_source[r][k]}} & reference_data[k]);
             end
         end
     end
@@ -452,18 +495,24 @@ module line_buffers (
     // Columns 0-3, 4-7 and 8-11 of a row are words j-1, j and j+1
     always_comb begin
         for (int r = 0; r < 7; r++) begin
-            if (stage_first) begin
-                window_next[r * 144 +: 48]      = {4{first_word[r][11:0]}};
-                window_next[r * 144 + 48 +: 48] = first_word[r];
-                window_next[r * 144 + 96 +: 48] = new_word[r];
-            end else if (stage_last) begin
-                window_next[r * 144 +: 48]      = window[r * 144 + 48 +: 48];
-                window_next[r * 144 + 48 +: 48] = window[r * 144 + 96 +: 48];
-                window_next[r * 144 + 96 +: 48] = {4{window[r * 144 + 132 +: 12]}};
-            end else begin
-                window_next[r * 144 +: 48]      = window[r * 144 + 48 +: 48];
-                window_next[r * 144 + 48 +: 48] = window[r * 144 + 96 +: 48];
-                window_next[r * 144 + 96 +: 48] = new_word[r];
+            for (int k = 0; k < 4; k++) begin
+                if (stage_first_left[r * 4 + k]) begin
+                    window_next[r * 144 + k * 12 +: 12] = first_word[r][11:0];
+                end else begin
+                    window_next[r * 144 + k * 12 +: 12] = window[r * 144 + 48 + k * 12 +: 12];
+                end
+
+                if (stage_first_middle[r * 4 + k]) begin
+                    window_next[r * 144 + 48 + k * 12 +: 12] = first_word[r][k * 12 +: 12];
+                end else begin
+                    window_next[r * 144 + 48 + k * 12 +: 12] = window[r * 144 + 96 + k * 12 +: 12];
+                end
+
+                if (stage_last[r * 4 + k]) begin
+                    window_next[r * 144 + 96 + k * 12 +: 12] = window[r * 144 + 132 +: 12];
+                end else begin
+                    window_next[r * 144 + 96 + k * 12 +: 12] = new_word[r][k * 12 +: 12];
+                end
             end
         end
     end
@@ -472,8 +521,8 @@ module line_buffers (
         corr_next = {WIDTH{1'b0}};
         res_next  = {WIDTH{1'b0}};
         for (int k = 0; k < 4; k++) begin
-            corr_next = corr_next | ({WIDTH{stage_corr_source[k]}} & test_data[k]);
-            res_next  = res_next | ({WIDTH{stage_res_source[k]}} & test_data[k]);
+            corr_next = corr_next | ({WIDTH{corr_fetch_source[k]}} & test_data[k]);
+            res_next  = res_next | ({WIDTH{res_fetch_source[k]}} & test_data[k]);
         end
     end
 
@@ -502,12 +551,21 @@ module line_buffers (
         end
     end
 
-    always_ff @(posedge unit_clock) begin
-        if (stage_valid) begin
-            window    <= window_next;
-            corr_test <= corr_next;
-            res_test  <= res_next;
-        end
+    // The window bank has a gate of its own, so no enable multiplexer sits
+    // in front of its 1104 flops
+    logic step_clock;
+
+    clock_gate step_gate (
+        .clock       (clk),
+        .enable      (stage_valid),
+        .test_enable (scan_en),
+        .gated_clock (step_clock)
+    );
+
+    always_ff @(posedge step_clock) begin
+        window    <= window_next;
+        corr_test <= corr_next;
+        res_test  <= res_next;
     end
 
 endmodule

@@ -6,6 +6,7 @@ module line_ram #(
     parameter int WIDTH = 48
 ) (
     input  logic             clock,
+    input  logic             scan_en,
     input  logic             select,
     input  logic             write,
     input  logic             read,
@@ -16,6 +17,7 @@ module line_ram #(
 
     logic [WIDTH-1:0] macro_data;
     logic             read_pending;
+    logic             read_clock;
 
     // ------------------------------------------------------------------------
     // Macro
@@ -72,11 +74,17 @@ module line_ram #(
     end
 
     // The access leaves about 0.3 ns at the slow corner, so the macro output
-    // goes to these flops with no gate in between. Keep them at the pins.
-    always_ff @(posedge clock) begin
-        if (read_pending) begin
-            read_data <= macro_data;
-        end
+    // goes straight to these flops. They load through a clock gate, because
+    // an enable multiplexer would sit in front of D.
+    clock_gate read_gate (
+        .clock       (clock),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clock (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+        read_data <= macro_data;
     end
 
     // ------------------------------------------------------------------------

@@ -274,9 +274,9 @@ def build(seed):
     # Random gaps, segment 3 only, early start in the second drain line
     run_swath(stream, rows=6, active=0x8, gap=random_gaps, drain_gap=1, drain_stop=(7, 97))
 
-    # No segment active, abandoned in row 2
-    run_swath(stream, rows=4, active=0x0, gap=full_rate, stop=(2, 150))
-    stream.idle(5)
+    # No segment active, abandoned after the last word of row 2 and followed
+    # at once by a swath start
+    run_swath(stream, rows=4, active=0x0, gap=full_rate, stop=(2, 255))
 
     # Random gaps, segments 0, 1 and 3
     run_swath(stream, rows=3, active=0xB, gap=random_gaps, drain_gap=2)
