@@ -48,7 +48,7 @@ module line_buffers (
     localparam int WIDTH = 48;
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Functions
     // ------------------------------------------------------------------------
 
     // SRAM words of a segment without care blocks hold only the edge words
