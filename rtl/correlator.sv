@@ -19,7 +19,7 @@ module correlator (
     output logic [35:0]   bank_stt,
     output logic [359:0]  bank_sr,
     output logic [539:0]  bank_srr,
-    output logic [539:0]  bank_str
+    output logic [569:0]  bank_square_sum
 );
 
     localparam int LANES   = 4;
@@ -135,9 +135,9 @@ module correlator (
     // ========================================================================
     // Stage 2: pair sums and reference squares
     // ========================================================================
-    // Str uses T*R = ((T + R)^2 - T^2 - R^2) / 2, which needs one 13-bit square
-    // per lane and offset instead of a 12x12 product. The T^2 and R^2 terms
-    // are the ones already summed for Stt and Srr.
+    // The bank sums (T + R)^2 per offset, one 13-bit square per lane and
+    // offset instead of a 12x12 product. The fitter recovers Str from it as
+    // (Sq - Srr - Stt) / 2.
     logic [OFFSETS-1:0][LANES-1:0][12:0] pair;
     logic [LANES-1:0][23:0]              test_square;
     logic [ROWS-1:0][3:0][23:0]          middle_square;
@@ -287,7 +287,7 @@ module correlator (
         .bank_stt             (bank_stt),
         .bank_sr              (bank_sr),
         .bank_srr             (bank_srr),
-        .bank_str             (bank_str)
+        .bank_square_sum      (bank_square_sum)
     );
 
 endmodule

@@ -24,7 +24,7 @@ module correlator_ring (
     output logic [35:0]        bank_stt,
     output logic [359:0]       bank_sr,
     output logic [539:0]       bank_srr,
-    output logic [539:0]       bank_str
+    output logic [569:0]       bank_square_sum
 );
 
     // ------------------------------------------------------------------------
@@ -35,8 +35,8 @@ module correlator_ring (
     localparam int STT_LSB   = 24;
     localparam int SR_LSB    = 60;
     localparam int SRR_LSB   = SR_LSB + OFFSETS * 24;
-    localparam int STR_LSB   = SRR_LSB + OFFSETS * 36;
-    localparam int BANK_BITS = STR_LSB + OFFSETS * 37;
+    localparam int SQ_LSB    = SRR_LSB + OFFSETS * 36;
+    localparam int BANK_BITS = SQ_LSB + OFFSETS * 38;
 
     // The head holds the bank of the segment being summed. Ring positions
     // 1 to 3 hold the banks of the next three segments in order.
@@ -69,15 +69,15 @@ module correlator_ring (
     assign next_head[ST_LSB +: 24]  = base[ST_LSB +: 24] + 24'(test_sum);
     assign next_head[STT_LSB +: 36] = base[STT_LSB +: 36] + 36'(test_square_sum);
 
-    // The cross term is kept doubled, as the sum of (T + R)^2 - R^2 - T^2.
+    // The cross term is left to the fitter, which takes T*R from the raw sum
+    // of (T + R)^2 with the T^2 and R^2 sums.
     for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_offset
         assign next_head[SR_LSB + 24 * offset +: 24] =
             base[SR_LSB + 24 * offset +: 24] + 24'(reference_sum[offset]);
         assign next_head[SRR_LSB + 36 * offset +: 36] =
             base[SRR_LSB + 36 * offset +: 36] + 36'(reference_square_sum[offset]);
-        assign next_head[STR_LSB + 37 * offset +: 37] =
-            base[STR_LSB + 37 * offset +: 37] + 37'(pair_square_sum[offset])
-            - 37'(reference_square_sum[offset]) - 37'(test_square_sum);
+        assign next_head[SQ_LSB + 38 * offset +: 38] =
+            base[SQ_LSB + 38 * offset +: 38] + 38'(pair_square_sum[offset]);
     end
 
     // ------------------------------------------------------------------------
@@ -197,7 +197,7 @@ module correlator_ring (
     for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_output
         assign bank_sr[24 * offset +: 24]  = head[SR_LSB + 24 * offset +: 24];
         assign bank_srr[36 * offset +: 36] = head[SRR_LSB + 36 * offset +: 36];
-        assign bank_str[36 * offset +: 36] = head[STR_LSB + 37 * offset + 1 +: 36];
+        assign bank_square_sum[38 * offset +: 38] = head[SQ_LSB + 38 * offset +: 38];
     end
 
 endmodule

@@ -177,7 +177,7 @@ module d2d #(
     logic [35:0]  bank_stt;
     logic [359:0] bank_sr;
     logic [539:0] bank_srr;
-    logic [539:0] bank_str;
+    logic [569:0] bank_square_sum;
 
     correlator u_correlator (
         .clk            (clk),
@@ -196,7 +196,7 @@ module d2d #(
         .bank_stt       (bank_stt),
         .bank_sr        (bank_sr),
         .bank_srr       (bank_srr),
-        .bank_str       (bank_str)
+        .bank_square_sum (bank_square_sum)
     );
 
     logic [31:0] measured_x;
@@ -212,7 +212,7 @@ module d2d #(
         .bank_stt     (bank_stt),
         .bank_sr      (bank_sr),
         .bank_srr     (bank_srr),
-        .bank_str     (bank_str),
+        .bank_square_sum (bank_square_sum),
         .swath_open   (swath_open),
         .measured_x   (measured_x),
         .measured_y   (measured_y),

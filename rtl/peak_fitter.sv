@@ -12,7 +12,7 @@ module peak_fitter (
     input  logic [35:0]  bank_stt,
     input  logic [359:0] bank_sr,
     input  logic [539:0] bank_srr,
-    input  logic [539:0] bank_str,
+    input  logic [569:0] bank_square_sum,
     input  logic         swath_open,
     output logic [31:0]  measured_x,
     output logic [27:0]  measured_y,
@@ -23,7 +23,8 @@ module peak_fitter (
     localparam logic [2:0] KIND_VARIANCE   = 3'd1;
     localparam logic [2:0] KIND_TEST       = 3'd2;
 
-    localparam int TAG_BITS = 45;
+    localparam int TAG_BITS = 9;
+    localparam int SLOTS    = 3;
 
     // ========================================================================
     // Unit clock gate
@@ -48,13 +49,15 @@ module peak_fitter (
 
     logic         capture;
     logic         holding_full;
+    logic         holding_pending;
     logic         reduction_last;
+    logic         holding_release;
     logic [1:0]   hold_segment;
     logic [23:0]  hold_st;
     logic [35:0]  hold_stt;
     logic [359:0] hold_sr;
     logic [539:0] hold_srr;
-    logic [539:0] hold_str;
+    logic [569:0] hold_square;
 
     assign capture = bank_valid & ~swath_open;
 
@@ -65,24 +68,32 @@ module peak_fitter (
             hold_stt     <= bank_stt;
             hold_sr      <= bank_sr;
             hold_srr     <= bank_srr;
-            hold_str     <= bank_str;
+            hold_square  <= bank_square_sum;
         end
     end
 
     always_ff @(posedge unit_clock or negedge reset_n) begin
         if (!reset_n) begin
-            holding_full <= 1'b0;
+            holding_full    <= 1'b0;
+            holding_pending <= 1'b0;
         end else if (swath_open) begin
-            holding_full <= 1'b0;
+            holding_full    <= 1'b0;
+            holding_pending <= 1'b0;
         end else if (capture) begin
-            holding_full <= 1'b1;
-        end else if (reduction_last) begin
-            holding_full <= 1'b0;
+            holding_full    <= 1'b1;
+            holding_pending <= 1'b1;
+        end else begin
+            if (holding_release) begin
+                holding_full <= 1'b0;
+            end
+            if (reduction_start) begin
+                holding_pending <= 1'b0;
+            end
         end
     end
 
     holding_overrun : assert property (@(posedge clk) disable iff (!reset_n)
-        !(capture && holding_full && !reduction_last));
+        !(capture && holding_full && !holding_release));
 
     // ========================================================================
     // Slot ring
@@ -98,10 +109,10 @@ module peak_fitter (
     logic       slot_release;
 
     function automatic logic [1:0] next_slot(input logic [1:0] slot);
-        return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+        return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
     endfunction
 
-    assign reduction_start = holding_full & ~reducing & (slot_count != 2'd3);
+    assign reduction_start = holding_pending & ~reducing & (slot_count != 2'(SLOTS));
     assign reduction_last  = reducing & (reduction_step == 5'd30);
 
     always_ff @(posedge unit_clock or negedge reset_n) begin
@@ -152,44 +163,56 @@ module peak_fitter (
         end
     end
 
-    // Steps 2o and 2o+1 handle offset o, step 30 the test sums
+    // Offset index (dy + 1) * 5 + (dx + 2) in the order of the winner scan.
+    // Banks are reduced in this order, so the slots fill in scan order.
+    function automatic logic [3:0] scan_offset(input logic [3:0] position);
+        case (position)
+            4'd0:    return 4'd7;
+            4'd1:    return 4'd2;
+            4'd2:    return 4'd12;
+            4'd3:    return 4'd6;
+            4'd4:    return 4'd8;
+            4'd5:    return 4'd1;
+            4'd6:    return 4'd3;
+            4'd7:    return 4'd11;
+            4'd8:    return 4'd13;
+            4'd9:    return 4'd5;
+            4'd10:   return 4'd9;
+            4'd11:   return 4'd0;
+            4'd12:   return 4'd4;
+            4'd13:   return 4'd10;
+            default: return 4'd14;
+        endcase
+    endfunction
+
+    // Steps 2p and 2p+1 handle scan position p, step 30 the test sums
     logic [3:0]  reduction_offset;
     logic [2:0]  reduction_kind;
     logic [23:0] selected_sr;
-    logic [35:0] selected_srr;
-    logic [35:0] selected_str;
-    logic [35:0] reduction_addend;
     logic [23:0] reduction_a;
     logic [23:0] reduction_b;
 
     always_comb begin
-        reduction_offset = reduction_step[4:1];
+        reduction_offset = scan_offset(reduction_step[4:1]);
         selected_sr      = 24'd0;
-        selected_srr     = 36'd0;
-        selected_str     = 36'd0;
         for (int offset = 0; offset < 15; offset++) begin
             if (reduction_offset == 4'(offset)) begin
-                selected_sr  = hold_sr[24 * offset +: 24];
-                selected_srr = hold_srr[36 * offset +: 36];
-                selected_str = hold_str[36 * offset +: 36];
+                selected_sr = hold_sr[24 * offset +: 24];
             end
         end
 
         if (reduction_step == 5'd30) begin
-            reduction_kind   = KIND_TEST;
-            reduction_a      = hold_st;
-            reduction_b      = hold_st;
-            reduction_addend = hold_stt;
+            reduction_kind = KIND_TEST;
+            reduction_a    = hold_st;
+            reduction_b    = hold_st;
         end else if (reduction_step[0]) begin
-            reduction_kind   = KIND_VARIANCE;
-            reduction_a      = selected_sr;
-            reduction_b      = selected_sr;
-            reduction_addend = selected_srr;
+            reduction_kind = KIND_VARIANCE;
+            reduction_a    = selected_sr;
+            reduction_b    = selected_sr;
         end else begin
-            reduction_kind   = KIND_COVARIANCE;
-            reduction_a      = hold_st;
-            reduction_b      = selected_sr;
-            reduction_addend = selected_str;
+            reduction_kind = KIND_COVARIANCE;
+            reduction_a    = hold_st;
+            reduction_b    = selected_sr;
         end
     end
 
@@ -217,11 +240,11 @@ module peak_fitter (
         if (reducing) begin
             issue_a   = {6'd0, reduction_a};
             issue_b   = reduction_b;
-            issue_tag = {reduction_addend, reduction_slot, reduction_offset, reduction_kind};
+            issue_tag = {reduction_slot, reduction_offset, reduction_kind};
         end else begin
             issue_a   = search_a;
             issue_b   = search_b;
-            issue_tag = {36'd0, 2'd0, search_index, search_kind};
+            issue_tag = {2'd0, search_index, search_kind};
         end
     end
 
@@ -244,20 +267,77 @@ module peak_fitter (
     logic [2:0]  result_kind;
     logic [3:0]  result_index;
     logic [1:0]  result_slot;
-    logic [35:0] result_addend;
 
     assign result_kind   = result_tag[2:0];
     assign result_index  = result_tag[6:3];
     assign result_slot   = result_tag[8:7];
-    assign result_addend = result_tag[44:9];
 
     // ========================================================================
-    // Difference stage: 4096 * S - product
+    // Addend, formed while the product is summed
+    // ========================================================================
+    // The reduction runs two stages ahead of its products, so its kind and
+    // offset are delayed here to pick the holding register fields. Halving
+    // 4096 * Str gives 2048 * (Sq - Srr - Stt), which is exact because
+    // Sq - Srr - Stt = 2 * Str.
+    logic [1:0]  operand_reduce;
+    logic [1:0]  operand_kind [2];
+    logic [3:0]  operand_offset [2];
+    logic [37:0] selected_square;
+    logic [35:0] selected_srr;
+    logic [37:0] addend_sum;
+    logic [36:0] addend;
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            operand_reduce <= 2'b00;
+        end else begin
+            operand_reduce <= {operand_reduce[0], reducing & ~swath_open};
+        end
+    end
+
+    always_ff @(posedge unit_clock) begin
+        if (reducing) begin
+            operand_kind[0]   <= reduction_kind[1:0];
+            operand_offset[0] <= reduction_offset;
+        end
+        if (operand_reduce[0]) begin
+            operand_kind[1]   <= operand_kind[0];
+            operand_offset[1] <= operand_offset[0];
+        end
+    end
+
+    always_comb begin
+        selected_square = 38'd0;
+        selected_srr    = 36'd0;
+        for (int offset = 0; offset < 15; offset++) begin
+            if (operand_offset[1] == 4'(offset)) begin
+                selected_square = hold_square[38 * offset +: 38];
+                selected_srr    = hold_srr[36 * offset +: 36];
+            end
+        end
+
+        case (operand_kind[1])
+            KIND_COVARIANCE[1:0]: addend_sum = selected_square - 38'(selected_srr) - 38'(hold_stt);
+            KIND_VARIANCE[1:0]:   addend_sum = {1'b0, selected_srr, 1'b0};
+            default:              addend_sum = {1'b0, hold_stt, 1'b0};
+        endcase
+    end
+
+    always_ff @(posedge unit_clock) begin
+        if (operand_reduce[1]) begin
+            addend <= addend_sum[36:0];
+        end
+    end
+
+    // The test sums are read last, two cycles after their product is issued
+    assign holding_release = operand_reduce[1] & (operand_kind[1] == KIND_TEST[1:0]);
+
+    // ========================================================================
+    // Difference stage: 2048 * addend - product
     // ========================================================================
 
     logic               difference_valid;
     logic [1:0]         difference_kind;
-    logic [3:0]         difference_offset;
     logic [1:0]         difference_slot;
     logic signed [49:0] difference;
 
@@ -272,9 +352,8 @@ module peak_fitter (
     always_ff @(posedge unit_clock) begin
         if (result_valid && !result_kind[2]) begin
             difference_kind   <= result_kind[1:0];
-            difference_offset <= result_index;
             difference_slot   <= result_slot;
-            difference        <= signed'({2'd0, result_addend, 12'd0}) - signed'({2'd0, product[47:0]});
+            difference        <= signed'({2'd0, addend, 11'd0}) - signed'({2'd0, product[47:0]});
         end
     end
 
@@ -282,16 +361,18 @@ module peak_fitter (
     // Slots
     // ========================================================================
 
-    logic [2:0]  slot_ready;
+    logic [SLOTS-1:0] slot_ready;
     logic        slot_flat;
     logic [1:0]  slot_segment;
-    logic [3:0]  read_offset;
+    logic        read_shift;
     logic        read_negative;
     logic [14:0] read_magnitude;
     logic [15:0] read_variance;
     logic        read_valid;
 
-    peak_fitter_store store (
+    peak_fitter_store #(
+        .SLOTS (SLOTS)
+    ) store (
         .clk              (unit_clock),
         .reset_n          (reset_n),
         .flush            (swath_open),
@@ -301,10 +382,9 @@ module peak_fitter (
         .write_valid      (difference_valid),
         .write_slot       (difference_slot),
         .write_kind       (difference_kind),
-        .write_offset     (difference_offset),
         .write_value      (difference),
         .read_slot        (slot_read),
-        .read_offset      (read_offset),
+        .read_shift       (read_shift),
         .slot_ready       (slot_ready),
         .read_flat        (slot_flat),
         .read_segment     (slot_segment),
@@ -330,7 +410,7 @@ module peak_fitter (
     logic signed [7:0]  launch_whole;
     logic               search_busy;
 
-    assign slot_available = (slot_count != 2'd0) & (|(slot_ready & (3'd1 << slot_read)));
+    assign slot_available = (slot_count != 2'd0) & slot_ready[slot_read];
 
     peak_fitter_search search (
         .clk                (unit_clock),
@@ -340,7 +420,7 @@ module peak_fitter (
         .slot_flat          (slot_flat),
         .slot_segment       (slot_segment),
         .slot_release       (slot_release),
-        .read_offset        (read_offset),
+        .read_shift         (read_shift),
         .read_negative      (read_negative),
         .read_magnitude     (read_magnitude),
         .read_variance      (read_variance),

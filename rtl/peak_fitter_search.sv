@@ -12,7 +12,7 @@ module peak_fitter_search (
     input  logic [1:0]         slot_segment,
     output logic               slot_release,
 
-    output logic [3:0]         read_offset,
+    output logic               read_shift,
     input  logic               read_negative,
     input  logic [14:0]        read_magnitude,
     input  logic [15:0]        read_variance,
@@ -86,30 +86,24 @@ module peak_fitter_search (
     endfunction
 
     // ========================================================================
-    // Read pipeline: slot entry, then square
+    // Read pipeline: slot head, then square
     // ========================================================================
-
+    // Every pass rotates the whole slot, so the head holds the entries in
+    // scan order: once for the winner, once more for the fit points.
     logic       axis;
     logic [3:0] reads_issued;
     logic [3:0] consumed;
-    logic [3:0] read_length;
+    logic [3:0] read_offset;
     logic       read_request;
     logic       consume;
     logic       advance;
 
     logic [3:0] point_base [2];
 
-    assign read_length  = (state == POINTS) ? 4'd3 : 4'd15;
     assign read_request = (state == SCAN || state == SCAN_SECOND || state == SCAN_WAIT || state == POINTS)
-                        && (reads_issued < read_length);
-
-    always_comb begin
-        if (state == POINTS) begin
-            read_offset = point_base[axis] + (axis ? 4'd5 * reads_issued : reads_issued);
-        end else begin
-            read_offset = scan_offset(reads_issued);
-        end
-    end
+                        && (reads_issued < 4'd15);
+    assign read_offset  = scan_offset(reads_issued);
+    assign read_shift   = advance & read_request;
 
     logic        entry_valid;
     logic [3:0]  entry_offset;
@@ -262,9 +256,27 @@ module peak_fitter_search (
     logic signed [7:0] whole         [2];
     logic              point_invalid [2];
 
-    logic        point_negative [3];
-    logic [29:0] point_square   [3];
-    logic [15:0] point_variance [3];
+    logic        point_negative [2][3];
+    logic [29:0] point_square   [2][3];
+    logic [15:0] point_variance [2][3];
+
+    // Role of the scored entry on each axis: 0 to 2 for m, z, p, else 3
+    logic [3:0] across_step;
+    logic [3:0] down_step;
+    logic [1:0] point_role [2];
+
+    assign across_step = score_offset - point_base[0];
+    assign down_step   = score_offset - point_base[1];
+
+    always_comb begin
+        point_role[0] = (across_step < 4'd3) ? across_step[1:0] : 2'd3;
+        case (down_step)
+            4'd0:    point_role[1] = 2'd0;
+            4'd5:    point_role[1] = 2'd1;
+            4'd10:   point_role[1] = 2'd2;
+            default: point_role[1] = 2'd3;
+        endcase
+    end
 
     // Winner (dx, dy) as column dx + 2 and row dy + 1
     always_comb begin
@@ -288,18 +300,20 @@ module peak_fitter_search (
             whole[0]         <= ($signed({5'd0, column}) - 8'sd2) <<< 5;
             whole[1]         <= ($signed({5'd0, row}) - 8'sd1) <<< 5;
         end
-        if (state == POINTS && consume) begin
-            for (int point = 0; point < 3; point++) begin
-                if (consumed == 4'(point)) begin
-                    point_negative[point] <= score_negative;
-                    point_square[point]   <= score_square;
-                    point_variance[point] <= score_variance;
+        for (int line = 0; line < 2; line++) begin
+            if (state == SETUP) begin
+                point_invalid[line] <= 1'b0;
+            end else if (state == POINTS && consume && point_role[line] != 2'd3) begin
+                for (int point = 0; point < 3; point++) begin
+                    if (point_role[line] == 2'(point)) begin
+                        point_negative[line][point] <= score_negative;
+                        point_square[line][point]   <= score_square;
+                        point_variance[line][point] <= score_variance;
+                    end
                 end
-            end
-            if (consumed == 4'd0) begin
-                point_invalid[axis] <= ~score_usable;
-            end else if (!score_usable) begin
-                point_invalid[axis] <= 1'b1;
+                if (!score_usable) begin
+                    point_invalid[line] <= 1'b1;
+                end
             end
         end
     end
@@ -330,20 +344,20 @@ module peak_fitter_search (
         case (term_point)
             2'd0: begin
                 term_pair_ready = pair_ready[0];
-                term_negative   = point_negative[0];
-                term_square     = point_square[0];
+                term_negative   = point_negative[axis][0];
+                term_square     = point_square[axis][0];
                 term_pair       = pair[0];
             end
             2'd1: begin
                 term_pair_ready = pair_ready[1];
-                term_negative   = point_negative[1];
-                term_square     = point_square[1];
+                term_negative   = point_negative[axis][1];
+                term_square     = point_square[axis][1];
                 term_pair       = pair[1];
             end
             default: begin
                 term_pair_ready = pair_ready[2];
-                term_negative   = point_negative[2];
-                term_square     = point_square[2];
+                term_negative   = point_negative[axis][2];
+                term_square     = point_square[axis][2];
                 term_pair       = pair[2];
             end
         endcase
@@ -381,16 +395,16 @@ module peak_fitter_search (
                 multiplier_request = multiplier_free & operation_ready;
                 case (operation)
                     4'd0: begin
-                        multiplier_a = {14'd0, point_variance[POINT_ZERO]};
-                        multiplier_b = {8'd0, point_variance[POINT_PLUS]};
+                        multiplier_a = {14'd0, point_variance[axis][POINT_ZERO]};
+                        multiplier_b = {8'd0, point_variance[axis][POINT_PLUS]};
                     end
                     4'd1: begin
-                        multiplier_a = {14'd0, point_variance[POINT_MINUS]};
-                        multiplier_b = {8'd0, point_variance[POINT_PLUS]};
+                        multiplier_a = {14'd0, point_variance[axis][POINT_MINUS]};
+                        multiplier_b = {8'd0, point_variance[axis][POINT_PLUS]};
                     end
                     4'd2: begin
-                        multiplier_a = {14'd0, point_variance[POINT_MINUS]};
-                        multiplier_b = {8'd0, point_variance[POINT_ZERO]};
+                        multiplier_a = {14'd0, point_variance[axis][POINT_MINUS]};
+                        multiplier_b = {8'd0, point_variance[axis][POINT_ZERO]};
                     end
                     default: begin
                         multiplier_a = term_square;
@@ -418,10 +432,14 @@ module peak_fitter_search (
         end
     end
 
+    logic axis_done;
+
+    assign axis_done = (state == PRODUCTS) & multiplier_request & (operation == 4'd8);
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             pair_ready <= '0;
-        end else if (state == POINTS) begin
+        end else if (state == POINTS || axis_done) begin
             pair_ready <= '0;
         end else begin
             for (int point = 0; point < 3; point++) begin
@@ -493,7 +511,7 @@ module peak_fitter_search (
                     consumed     <= 4'd0;
                 end
                 POINTS: begin
-                    if (consumed == 4'd3) begin
+                    if (consumed == 4'd15) begin
                         state     <= PRODUCTS;
                         operation <= 4'd0;
                     end
@@ -502,11 +520,9 @@ module peak_fitter_search (
                     if (multiplier_request) begin
                         operation <= operation + 4'd1;
                         if (operation == 4'd8) begin
+                            operation <= 4'd0;
                             if (axis == 1'b0) begin
-                                state        <= POINTS;
-                                axis         <= 1'b1;
-                                reads_issued <= 4'd0;
-                                consumed     <= 4'd0;
+                                axis <= 1'b1;
                             end else begin
                                 state <= FINISH;
                             end
@@ -525,9 +541,9 @@ module peak_fitter_search (
         end
     end
 
-    // The slot is free once the last point has been read
+    // The slot is free once the second pass has gone round
     assign slot_release = (state == IDLE && slot_available && slot_flat)
-                        || (state == POINTS && axis && consumed == 4'd3);
+                        || (state == POINTS && consumed == 4'd15);
 
     // ========================================================================
     // Accumulation of Den = Am - 2Az + Ap and Ap - Am

@@ -1,8 +1,10 @@
 // ============================================================================
-// peak_fitter_store.sv  Reduced bank slots in block floating point
+// peak_fitter_store.sv  Reduced bank slots as rotating registers
 // ============================================================================
 
-module peak_fitter_store (
+module peak_fitter_store #(
+    parameter int SLOTS = 3
+) (
     input  logic               clk,
     input  logic               reset_n,
     input  logic               flush,
@@ -12,11 +14,10 @@ module peak_fitter_store (
     input  logic               write_valid,
     input  logic [1:0]         write_slot,
     input  logic [1:0]         write_kind,
-    input  logic [3:0]         write_offset,
     input  logic signed [49:0] write_value,
     input  logic [1:0]         read_slot,
-    input  logic [3:0]         read_offset,
-    output logic [2:0]         slot_ready,
+    input  logic               read_shift,
+    output logic [SLOTS-1:0]   slot_ready,
     output logic               read_flat,
     output logic [1:0]         read_segment,
     output logic               read_negative,
@@ -25,8 +26,8 @@ module peak_fitter_store (
     output logic               read_valid
 );
 
-    localparam int SLOTS   = 3;
     localparam int OFFSETS = 15;
+    localparam int ENTRY   = 44;
 
     localparam logic [1:0] KIND_COVARIANCE = 2'd0;
     localparam logic [1:0] KIND_VARIANCE   = 2'd1;
@@ -69,23 +70,6 @@ module peak_fitter_store (
         value_positive  = ~value_negative & (|value_magnitude);
     end
 
-    // ========================================================================
-    // Slot contents
-    // ========================================================================
-
-    logic        cov_negative     [SLOTS][OFFSETS];
-    logic [14:0] cov_mantissa     [SLOTS][OFFSETS];
-    logic [5:0]  cov_exponent     [SLOTS][OFFSETS];
-    logic [14:0] var_mantissa     [SLOTS][OFFSETS];
-    logic        var_sticky       [SLOTS][OFFSETS];
-    logic [5:0]  var_exponent     [SLOTS][OFFSETS];
-    logic [5:0]  cov_exponent_max [SLOTS];
-    logic [5:0]  var_exponent_max [SLOTS];
-    logic [1:0]  segment          [SLOTS];
-    logic [2:0]  test_flat;
-    logic [2:0]  any_valid;
-    logic [2:0]  ready;
-
     logic write_covariance;
     logic write_variance;
     logic write_test;
@@ -94,39 +78,76 @@ module peak_fitter_store (
     assign write_variance   = write_valid & (write_kind == KIND_VARIANCE);
     assign write_test       = write_valid & (write_kind == KIND_TEST);
 
-    // Entries
-    always_ff @(posedge clk) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-            for (int offset = 0; offset < OFFSETS; offset++) begin
-                if (write_covariance && write_slot == 2'(slot) && write_offset == 4'(offset)) begin
-                    cov_negative[slot][offset] <= value_negative;
-                    cov_mantissa[slot][offset] <= value_mantissa;
-                    cov_exponent[slot][offset] <= value_exponent;
-                end
+    // Covariance half of an entry, held until its variance arrives
+    logic        staged_negative;
+    logic [14:0] staged_mantissa;
+    logic [5:0]  staged_exponent;
 
-                // A variance of zero or below marks the offset invalid
-                if (write_variance && write_slot == 2'(slot) && write_offset == 4'(offset)) begin
-                    var_mantissa[slot][offset] <= value_positive ? value_mantissa : 15'd0;
-                    var_sticky[slot][offset]   <= value_positive & value_sticky;
-                    var_exponent[slot][offset] <= value_positive ? value_exponent : 6'd0;
+    always_ff @(posedge clk) begin
+        if (write_covariance) begin
+            staged_negative <= value_negative;
+            staged_mantissa <= value_mantissa;
+            staged_exponent <= value_exponent;
+        end
+    end
+
+    // A variance of zero or below marks the offset invalid
+    logic [ENTRY-1:0] new_entry;
+
+    assign new_entry = {staged_negative, staged_mantissa, staged_exponent,
+                        value_positive ? value_mantissa : 15'd0,
+                        value_positive & value_sticky,
+                        value_positive ? value_exponent : 6'd0};
+
+    // ========================================================================
+    // Slot registers
+    // ========================================================================
+    // Entries enter at the tail in scan order and leave at the head. Fifteen
+    // shifts bring a slot back to the same alignment, so the search rotates a
+    // whole slot on every pass.
+    logic [ENTRY-1:0] entry [SLOTS][OFFSETS];
+    logic [SLOTS-1:0] shift;
+    logic [SLOTS-1:0] filling;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+        assign shift[slot] = (write_variance && write_slot == 2'(slot))
+                           || (read_shift && read_slot == 2'(slot));
+
+        always_ff @(posedge clk) begin
+            if (shift[slot]) begin
+                for (int offset = 0; offset < OFFSETS - 1; offset++) begin
+                    entry[slot][offset] <= entry[slot][offset + 1];
                 end
+                entry[slot][OFFSETS - 1] <= filling[slot] ? new_entry : entry[slot][0];
             end
         end
     end
 
+    // ========================================================================
     // Per-slot summary
+    // ========================================================================
+
+    logic [5:0]       cov_exponent_max [SLOTS];
+    logic [5:0]       var_exponent_max [SLOTS];
+    logic [1:0]       segment          [SLOTS];
+    logic [SLOTS-1:0] test_flat;
+    logic [SLOTS-1:0] any_valid;
+    logic [SLOTS-1:0] ready;
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             test_flat <= '0;
             any_valid <= '0;
             ready     <= '0;
+            filling   <= '0;
             for (int slot = 0; slot < SLOTS; slot++) begin
                 cov_exponent_max[slot] <= 6'd0;
                 var_exponent_max[slot] <= 6'd0;
                 segment[slot]          <= 2'd0;
             end
         end else if (flush) begin
-            ready <= '0;
+            ready   <= '0;
+            filling <= '0;
         end else begin
             for (int slot = 0; slot < SLOTS; slot++) begin
                 if (allocate && allocate_slot == 2'(slot)) begin
@@ -135,6 +156,7 @@ module peak_fitter_store (
                     segment[slot]          <= allocate_segment;
                     any_valid[slot]        <= 1'b0;
                     ready[slot]            <= 1'b0;
+                    filling[slot]          <= 1'b1;
                 end
                 if (write_slot == 2'(slot)) begin
                     if (write_covariance && value_exponent > cov_exponent_max[slot]) begin
@@ -151,6 +173,7 @@ module peak_fitter_store (
                     if (write_test) begin
                         test_flat[slot] <= ~(|write_value);
                         ready[slot]     <= 1'b1;
+                        filling[slot]   <= 1'b0;
                     end
                 end
             end
@@ -160,52 +183,42 @@ module peak_fitter_store (
     assign slot_ready = ready;
 
     // ========================================================================
-    // Read side: common exponents applied
+    // Read side: head entry with the common exponents applied
     // ========================================================================
 
-    logic        entry_negative;
-    logic [14:0] entry_cov_mantissa;
-    logic [5:0]  entry_cov_exponent;
-    logic [14:0] entry_var_mantissa;
-    logic        entry_var_sticky;
-    logic [5:0]  entry_var_exponent;
-    logic [5:0]  slot_cov_exponent;
-    logic [5:0]  slot_var_exponent;
-    logic [5:0]  cov_shift;
-    logic [5:0]  var_shift;
-    logic [14:0] var_floor;
-    logic [14:0] var_lost_mask;
-    logic        var_round_up;
+    logic [ENTRY-1:0] head;
+    logic             entry_negative;
+    logic [14:0]      entry_cov_mantissa;
+    logic [5:0]       entry_cov_exponent;
+    logic [14:0]      entry_var_mantissa;
+    logic             entry_var_sticky;
+    logic [5:0]       entry_var_exponent;
+    logic [5:0]       slot_cov_exponent;
+    logic [5:0]       slot_var_exponent;
+    logic [5:0]       cov_shift;
+    logic [5:0]       var_shift;
+    logic [14:0]      var_floor;
+    logic [14:0]      var_lost_mask;
+    logic             var_round_up;
 
     always_comb begin
-        entry_negative     = 1'b0;
-        entry_cov_mantissa = 15'd0;
-        entry_cov_exponent = 6'd0;
-        entry_var_mantissa = 15'd0;
-        entry_var_sticky   = 1'b0;
-        entry_var_exponent = 6'd0;
-        slot_cov_exponent  = 6'd0;
-        slot_var_exponent  = 6'd0;
-        read_flat          = 1'b0;
-        read_segment       = 2'd0;
+        head              = '0;
+        slot_cov_exponent = 6'd0;
+        slot_var_exponent = 6'd0;
+        read_flat         = 1'b0;
+        read_segment      = 2'd0;
         for (int slot = 0; slot < SLOTS; slot++) begin
             if (read_slot == 2'(slot)) begin
+                head              = entry[slot][0];
                 slot_cov_exponent = cov_exponent_max[slot];
                 slot_var_exponent = var_exponent_max[slot];
                 read_flat         = test_flat[slot] | ~any_valid[slot];
                 read_segment      = segment[slot];
-                for (int offset = 0; offset < OFFSETS; offset++) begin
-                    if (read_offset == 4'(offset)) begin
-                        entry_negative     = cov_negative[slot][offset];
-                        entry_cov_mantissa = cov_mantissa[slot][offset];
-                        entry_cov_exponent = cov_exponent[slot][offset];
-                        entry_var_mantissa = var_mantissa[slot][offset];
-                        entry_var_sticky   = var_sticky[slot][offset];
-                        entry_var_exponent = var_exponent[slot][offset];
-                    end
-                end
             end
         end
+
+        {entry_negative, entry_cov_mantissa, entry_cov_exponent,
+         entry_var_mantissa, entry_var_sticky, entry_var_exponent} = head;
 
         cov_shift = slot_cov_exponent - entry_cov_exponent;
         var_shift = slot_var_exponent - entry_var_exponent;

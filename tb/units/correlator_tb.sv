@@ -29,7 +29,7 @@ module correlator_tb;
     logic [35:0]   bank_stt;
     logic [359:0]  bank_sr;
     logic [539:0]  bank_srr;
-    logic [539:0]  bank_str;
+    logic [569:0]  bank_square_sum;
 
     correlator dut (.*);
 
@@ -41,7 +41,7 @@ module correlator_tb;
     logic [95:0]   image_words [MAXIMUM_ROWS * WORDS];
     logic [31:0]   swath_table [64];
     logic [31:0]   meta [8];
-    logic [1503:0] expected [MAXIMUM_BANK];
+    logic [1535:0] expected [MAXIMUM_BANK];
     string         case_folder;
 
     // ------------------------------------------------------------------------
@@ -114,18 +114,18 @@ module correlator_tb;
                 errors++;
                 $display("unexpected bank %0d for segment %0d", banks_seen, bank_segment);
             end else begin
-                logic [1503:0] want;
+                logic [1535:0] want;
                 want = expected[banks_seen];
-                report_field("segment", 0, 64'(bank_segment), 64'(want[1501:1500]));
-                report_field("st", 0, 64'(bank_st), 64'(want[1499:1476]));
-                report_field("stt", 0, 64'(bank_stt), 64'(want[1475:1440]));
+                report_field("segment", 0, 64'(bank_segment), 64'(want[1531:1530]));
+                report_field("st", 0, 64'(bank_st), 64'(want[1529:1506]));
+                report_field("stt", 0, 64'(bank_stt), 64'(want[1505:1470]));
                 for (int offset = 0; offset < 15; offset++) begin
                     report_field("sr", offset, 64'(bank_sr[24 * offset +: 24]),
-                                 64'(want[1080 + 24 * offset +: 24]));
+                                 64'(want[1110 + 24 * offset +: 24]));
                     report_field("srr", offset, 64'(bank_srr[36 * offset +: 36]),
-                                 64'(want[540 + 36 * offset +: 36]));
-                    report_field("str", offset, 64'(bank_str[36 * offset +: 36]),
-                                 64'(want[36 * offset +: 36]));
+                                 64'(want[570 + 36 * offset +: 36]));
+                    report_field("square", offset, 64'(bank_square_sum[38 * offset +: 38]),
+                                 64'(want[38 * offset +: 38]));
                 end
             end
             banks_seen++;

@@ -23,7 +23,7 @@ module peak_fitter_tb;
 
     always #3.125 clk = ~clk;
 
-    logic [1583:0] vectors [MAX_EVENTS];
+    logic [1615:0] vectors [MAX_EVENTS];
     string         vector_file;
 
     // ------------------------------------------------------------------------
@@ -36,7 +36,7 @@ module peak_fitter_tb;
     logic [35:0]  bank_stt;
     logic [359:0] bank_sr;
     logic [539:0] bank_srr;
-    logic [539:0] bank_str;
+    logic [569:0] bank_square_sum;
     logic         swath_open;
     logic [31:0]  measured_x;
     logic [27:0]  measured_y;
@@ -52,7 +52,7 @@ module peak_fitter_tb;
         .bank_stt     (bank_stt),
         .bank_sr      (bank_sr),
         .bank_srr     (bank_srr),
-        .bank_str     (bank_str),
+        .bank_square_sum (bank_square_sum),
         .swath_open   (swath_open),
         .measured_x   (measured_x),
         .measured_y   (measured_y),
@@ -90,7 +90,7 @@ module peak_fitter_tb;
         if (reset_n && bank_valid && !swath_open) begin
             last_bank_cycle <= cycle;
             holding_cycles  <= 0;
-            if (dut.holding_full && !dut.reduction_last) begin
+            if (dut.holding_full && !dut.holding_release) begin
                 fail($sformatf("bank presented while the holding register is full (cycle %0d)", cycle));
             end
         end else if (reset_n && dut.holding_full) begin
@@ -128,7 +128,7 @@ module peak_fitter_tb;
     int checks         = 0;
 
     initial begin
-        logic [1583:0] event_line;
+        logic [1615:0] event_line;
         logic [1:0]    kind;
         int            gap;
         int            wait_start;
@@ -150,7 +150,7 @@ module peak_fitter_tb;
         bank_stt     = '0;
         bank_sr      = '0;
         bank_srr     = '0;
-        bank_str     = '0;
+        bank_square_sum = '0;
         swath_open   = 1'b0;
         idle_cycles(4);
         reset_n = 1'b1;
@@ -180,7 +180,7 @@ module peak_fitter_tb;
                     bank_stt     = event_line[79:44];
                     bank_sr      = event_line[439:80];
                     bank_srr     = event_line[979:440];
-                    bank_str     = event_line[1519:980];
+                    bank_square_sum = event_line[1549:980];
                     banks++;
                     @(negedge clk);
                     bank_valid = 1'b0;
@@ -207,10 +207,10 @@ module peak_fitter_tb;
                     if (waited > worst_complete) begin
                         worst_complete = waited;
                     end
-                    if (measured_x !== event_line[1551:1520] || measured_y !== event_line[1579:1552]) begin
+                    if (measured_x !== event_line[1581:1550] || measured_y !== event_line[1609:1582]) begin
                         fail($sformatf("event %0d: measured%s, expected%s", index,
                                        offsets_text(measured_x, measured_y),
-                                       offsets_text(event_line[1551:1520], event_line[1579:1552])));
+                                       offsets_text(event_line[1581:1550], event_line[1609:1582])));
                     end
                     @(negedge clk);
                 end

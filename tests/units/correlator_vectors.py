@@ -84,7 +84,7 @@ def bank_sums(swath, segment, band):
         "stt": int((test * test).sum()),
         "sr": [],
         "srr": [],
-        "str": [],
+        "square": [],
     }
     for dx, dy in OFFSETS:
         shifted_rows = np.clip(rows + dy, 0, swath.rows - 1)
@@ -92,7 +92,7 @@ def bank_sums(swath, segment, band):
         reference = swath.reference[np.ix_(shifted_rows, shifted_columns)]
         result["sr"].append(int(reference.sum()))
         result["srr"].append(int((reference * reference).sum()))
-        result["str"].append(int((test * reference).sum()))
+        result["square"].append(int(((test + reference) ** 2).sum()))
     return result
 
 
@@ -100,13 +100,13 @@ def pack_bank(segment, sums):
     value = segment
     value = (value << 24) | sums["st"]
     value = (value << 36) | sums["stt"]
-    for name, width in (("sr", 24), ("srr", 36), ("str", 36)):
+    for name, width in (("sr", 24), ("srr", 36), ("square", 38)):
         field = 0
         for offset, term in enumerate(sums[name]):
             assert 0 <= term < (1 << width)
             field |= term << (width * offset)
         value = (value << (width * 15)) | field
-    return f"{value:0376x}"
+    return f"{value:0384x}"
 
 
 def pack_word(pixels):
@@ -158,7 +158,7 @@ def write_cases(folder, swaths):
         "              gap mode (0 full rate, 1 alternate cycles, 2 irregular), stale steps after\n"
         "              the next swath start, first row in images.hex, 0\n"
         "expected.hex  one finished bank per line in output order:\n"
-        "              segment (4 bits), St, Stt, Sr, Srr, Str as on the bank_* ports\n"
+        "              segment (6 bits), St, Stt, Sr, Srr, Sq as on the bank_* ports\n"
         "meta.hex      swaths, expected banks, image rows, then zeros\n")
 
 

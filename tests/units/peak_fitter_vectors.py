@@ -403,14 +403,17 @@ class Writer:
             value |= st << 20
             value |= stt << 44
             for o in range(15):
+                # The correlator delivers the sum of (T + R)^2, not Str
+                square = 2 * s_tr[o] + srr[o] + stt
+                assert 0 <= square < 1 << 38
                 value |= sr[o] << (80 + 24 * o)
                 value |= srr[o] << (440 + 36 * o)
-                value |= s_tr[o] << (980 + 36 * o)
+                value |= square << (980 + 38 * o)
         if kind == KIND_CHECK:
             for segment_index, (ox, oy) in enumerate(self.expected_at_check):
-                value |= (ox & 0xFF) << (1520 + 8 * segment_index)
-                value |= (oy & 0x7F) << (1552 + 7 * segment_index)
-        return "%0396x" % value
+                value |= (ox & 0xFF) << (1550 + 8 * segment_index)
+                value |= (oy & 0x7F) << (1582 + 7 * segment_index)
+        return "%0404x" % value
 
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
