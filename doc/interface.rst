@@ -125,8 +125,11 @@ write the shadow register set, which is copied to the active set at the next
 swath start, so a drain in progress keeps its configuration. The registers
 are given in section 7.
 
-A valid word outside a swath that is neither a configuration word nor a swath
-start is ignored.
+A word with ``test_config`` high outside a swath is a configuration word even
+when it also carries start markers. A valid word outside a swath that is
+neither a configuration word nor a swath start is ignored. After a protocol
+error (section 4.3) configuration words are ignored too, until the next swath
+start.
 
 4.3 Protocol errors
 -------------------
@@ -136,7 +139,14 @@ word on, input words are ignored until the next swath start, no further
 defect record of the swath enters the FIFO, and the swath's end-of-swath
 record, with the error flag set, is its last record. The defect records that
 did leave are a prefix, in order, of those that the complete swath would
-have produced. The error flags are listed in the following table.
+have produced. A swath start inside a swath is a LINE_FORMAT error and opens
+no new swath. A swath start whose reference side disagrees opens the swath and
+abandons it at once with STREAM_MISMATCH and a row count of 0.
+
+Every flag that applies to the offending word is set. A word that is valid on
+one stream only sets STREAM_MISMATCH alone, and the format checks and the
+marker comparison apply only to words that are valid on both streams. The
+error flags are listed in the following table.
 
 === ==================== ==========================================================
 Bit Name                 Cause
@@ -161,6 +171,8 @@ step per cycle, with the last row repeated below the swath. The last three
 test rows are therefore thresholded within the same latency as the others.
 The end-of-swath record follows the swath's last defect record.
 
+The drain covers the 768 cycles that follow the edge that samples the swath's
+last word, and the end-of-swath record is requested in the cycle after them.
 A swath start that arrives during the drain ends the old swath at once. Its
 end-of-swath record carries EARLY_START, its records obey the prefix rule of
 section 4.3, and the new swath opens normally.

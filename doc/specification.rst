@@ -104,8 +104,12 @@ Srr[o]   36     sum of R squared at offset o
 Str[o]   36     sum of T times R at offset o
 ======== ====== =============================
 
-Squares of reference pixels are formed once per pixel and shared between
-offsets. ``Sr`` and ``Srr`` for the five values of ``dx`` come from one row
+The products are formed as ``T * R = ((T + R)^2 - T^2 - R^2) / 2``, because a
+13-bit square costs about half of a 12x12 product in a library without a
+full-adder cell. Each bank therefore keeps, in place of ``Str[o]``, the 38-bit
+sum ``Sq[o]`` of ``(T + R)^2``, and the peak fitter forms ``Str[o] = (Sq[o] -
+Srr[o] - Stt) / 2``, which is exact. Squares of reference pixels are formed
+once per pixel and shared between offsets. ``Sr`` and ``Srr`` for the five values of ``dx`` come from one row
 sum per ``dy`` with corrections for the columns that each offset moves across
 the segment's edges. The four segments' accumulator banks form a ring that
 advances at every segment boundary, so only one bank is added to at a time.
@@ -178,7 +182,11 @@ centre plus one) and ``e`` the winner's distance from the centre::
     f   = clamp(floor((32 * (Ap - Am) + D) / (2 * D)) - 32 * e, -16, 16)
 
 This is the parabola's vertex relative to the winner in 1/32 pixel, rounded
-half up and clamped to plus or minus one half. The fraction is 0 when
+half up and clamped to plus or minus one half. Note that a parabola through
+an edge winner and its two inner neighbours peaks beyond the edge when the
+scores fall steeply inward, so an exact shift of one row can measure up to
+half a line more (for example -39/32 for a shift of -1 row). This is the
+accepted cost of giving edge winners a fraction at all. The fraction is 0 when
 ``Den >= 0`` (no maximum) or when one of the three points has zero variance.
 
 The measured offset is ``ox = 32 * dxw + fx`` (-80 to 80) and ``oy = 32 *

@@ -1,0 +1,49 @@
+# ============================================================================
+# d2d.toml  Sign-off configuration of the d2d hard macro
+# ============================================================================
+
+include  = "signoff/d2d.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/d2d.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/d2d.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan chains stitched in layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and the 16 chains stitched by location after placement"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, and rst_n is held high during shift"
+
+# Power workload
+[power]
+workload = "test=workload"
