@@ -58,7 +58,8 @@
       "+test=protocol",
       "+test=reset",
       "+test=config"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/d2d_model.py",
