@@ -1,0 +1,142 @@
+# ============================================================================
+# Makefile  Build targets of the d2d macro
+# ============================================================================
+
+DESIGN_TOP    := d2d
+RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE      := constraints/d2d.sdc
+LANE_MAP      := doc/interface.rst
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+BUILD         := build/flow
+FLOW_REPORTS  := $(BUILD)/reports
+FLOW_LOGS     := $(BUILD)/logs
+STAMP_DIR     := $(BUILD)/stamps
+SYNTH_NETLIST := $(BUILD)/synth.v
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place placed-def images cts route check-floorplan clean-flow
+.DELETE_ON_ERROR:
+
+all: route
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of an input changes, not its date: the
+# stamp of a file is rewritten only when its checksum differs.
+stamp = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
+
+$(STAMP_DIR)/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# A stage reads the settings up to the end of its own section, so a change
+# to a later section leaves it standing.
+SECTION_floorplan    := Floorplan
+SECTION_pins         := Pins
+SECTION_scan_insert  := Scan
+SECTION_tapcells     := Power grid
+SECTION_power_grid   := Power grid
+SECTION_global_place := Placement
+SECTION_scan_stitch  := Placement
+SECTION_detail_place := Placement
+SECTION_cts          := Clock tree
+SECTION_global_route := Global route
+
+settings_up_to = awk -v section="$(SECTION_$(1))" \
+	'prior ~ /^\# -+$$/ && /^\# [A-Z]/ { if (found) exit; if (substr($$0, 3) == section) found = 1 } { print; prior = $$0 }' \
+	flow/settings.tcl
+
+$(STAMP_DIR)/settings/%.md5: flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(call settings_up_to,$*) | md5sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+stage_inputs = $(call stamp,flow/$(1).tcl flow/common.tcl $(SDC_FILE)) $(STAMP_DIR)/settings/$(1).md5
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+	$(call run_synthesis,$@,$(FLOW_REPORTS))
+	PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/unit_counts.tcl $@ > $(FLOW_REPORTS)/synth_units.txt
+	cat $(FLOW_REPORTS)/synth_units.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan to placement
+# ----------------------------------------------------------------------------
+$(BUILD)/1_floorplan.odb: $(call stamp,$(SYNTH_NETLIST)) $(call stage_inputs,floorplan)
+	$(call run_layout,floorplan,,$@)
+
+$(BUILD)/2_pins.odb: $(call stamp,$(BUILD)/1_floorplan.odb flow/pin_order.tcl $(wildcard $(LANE_MAP))) $(call stage_inputs,pins)
+	$(call run_layout,pins,$(BUILD)/1_floorplan.odb,$@)
+
+$(BUILD)/3_scan_insert.odb: $(call stamp,$(BUILD)/2_pins.odb) $(call stage_inputs,scan_insert)
+	$(call run_layout,scan_insert,$(BUILD)/2_pins.odb,$@)
+
+$(BUILD)/4_tapcells.odb: $(call stamp,$(BUILD)/3_scan_insert.odb) $(call stage_inputs,tapcells)
+	$(call run_layout,tapcells,$(BUILD)/3_scan_insert.odb,$@)
+
+$(BUILD)/5_power_grid.odb: $(call stamp,$(BUILD)/4_tapcells.odb) $(call stage_inputs,power_grid)
+	$(call run_layout,power_grid,$(BUILD)/4_tapcells.odb,$@)
+
+$(BUILD)/6_global_place.odb: $(call stamp,$(BUILD)/5_power_grid.odb) $(call stage_inputs,global_place)
+	$(call run_layout,global_place,$(BUILD)/5_power_grid.odb,$@)
+
+$(BUILD)/7_scan_stitch.odb: $(call stamp,$(BUILD)/6_global_place.odb) $(call stage_inputs,scan_stitch)
+	$(call run_layout,scan_stitch,$(BUILD)/6_global_place.odb,$@)
+
+$(BUILD)/8_detail_place.odb: $(call stamp,$(BUILD)/7_scan_stitch.odb) $(call stage_inputs,detail_place)
+	$(call run_layout,detail_place,$(BUILD)/7_scan_stitch.odb,$@)
+
+floorplan: $(BUILD)/5_power_grid.odb
+place: $(BUILD)/8_detail_place.odb
+
+# Placed layout for the early sign-off run
+placed-def: $(BUILD)/placed.def
+
+$(BUILD)/placed.def: $(call stamp,$(BUILD)/8_detail_place.odb flow/write_def.tcl)
+	$(call run_layout,write_def,$(BUILD)/8_detail_place.odb,$@)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+images: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/routed_overflow.png
+
+$(BUILD)/placed.png: $(call stamp,$(BUILD)/placed.def flow/image.tcl)
+	$(call run_image,flow/image.tcl,$(BUILD)/placed.def,$(BUILD)/placed)
+
+$(BUILD)/routed.png: $(call stamp,$(BUILD)/global_route.def flow/image.tcl)
+	$(call run_image,flow/image.tcl,$(BUILD)/global_route.def,$(BUILD)/routed)
+
+# Overflow of the trial route, drawn from the router's congestion report
+$(BUILD)/routed_overflow.png: $(call stamp,$(BUILD)/global_route.def flow/congestion_map.py)
+	python3 flow/congestion_map.py $(FLOW_REPORTS)/global_route.congestion.rpt $(BUILD)/global_route.def $@
+
+# ----------------------------------------------------------------------------
+# Clock tree and trial global route
+# ----------------------------------------------------------------------------
+$(BUILD)/9_cts.odb: $(call stamp,$(BUILD)/8_detail_place.odb) $(call stage_inputs,cts)
+	$(call run_layout,cts,$(BUILD)/8_detail_place.odb,$@)
+
+$(BUILD)/10_global_route.odb: $(call stamp,$(BUILD)/9_cts.odb) $(call stage_inputs,global_route)
+	$(call run_layout,global_route,$(BUILD)/9_cts.odb,$@)
+
+$(BUILD)/global_route.def: $(call stamp,$(BUILD)/10_global_route.odb flow/write_def.tcl)
+	$(call run_layout,write_def,$(BUILD)/10_global_route.odb,$@)
+
+cts: $(BUILD)/9_cts.odb
+route: $(BUILD)/10_global_route.odb images
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/placed.def
+	$(call run_check,$<)
+
+clean-flow:
+	rm -rf $(BUILD)

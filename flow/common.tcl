@@ -1,0 +1,112 @@
+# ============================================================================
+# common.tcl  Session set-up shared by the layout stages
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+
+set stage        $::env(FLOW_STAGE)
+set report_dir   $::env(FLOW_REPORTS)
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+}
+
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_verilog $::env(SYNTH_NETLIST)
+    link_design $::env(DESIGN_TOP)
+}
+
+read_sdc $::env(SDC_FILE)
+source $wire_rc_script
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# Settings of the router's own, for the session and for this stage
+foreach hook [list $::env(TOOL_HOOKS)/session.tcl $::env(TOOL_HOOKS)/$stage.tcl] {
+    if {[file exists $hook]} {
+        source $hook
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Figures of a stage
+# ----------------------------------------------------------------------------
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc cell_area_um2 {} {
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc macro_area_um2 {} {
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Timing, area and cell count of the stage, one "name value" pair a line
+proc write_figures {{extra {}}} {
+    set core [$::block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cells [expr {[cell_area_um2]}]
+    set macros [macro_area_um2]
+    set figures [dict create \
+        stage            $::stage \
+        instances        [llength [$::block getInsts]] \
+        cell_area_um2    [format %.0f $cells] \
+        core_area_um2    [format %.0f $core_area] \
+        utilization_pct  [format %.1f [expr {100.0 * ($cells + $macros) / $core_area}]] \
+        setup_wns_ns     [format %.3f [worst_slack -max -corner slow]] \
+        setup_tns_ns     [format %.2f [total_negative_slack -max -corner slow]] \
+        hold_wns_ns      [format %.3f [worst_slack -min -corner fast]] \
+        hold_tns_ns      [format %.2f [total_negative_slack -min -corner fast]]]
+    set figures [dict merge $figures $extra]
+    set file [open $::report_dir/$::stage.figures w]
+    dict for {name value} $figures {
+        puts $file [format "%-18s %s" $name $value]
+    }
+    close $file
+    puts "figures: $figures"
+}
+
+# Before the tree is built, the SRAM clock pins are timed with the advance
+# that the tree will give them, so that repairs leave their read paths be.
+proc plan_sram_clock {} {
+    set_clock_latency [expr {-$::sram_clock_advance}] [get_pins */A_CLK]
+}
+
+proc write_timing_reports {} {
+    report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} \
+        > $::report_dir/$::stage.setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 20 -fields {slew capacitance fanout} \
+        > $::report_dir/$::stage.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $::report_dir/$::stage.drv.rpt
+}

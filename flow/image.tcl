@@ -1,0 +1,38 @@
+# ============================================================================
+# image.tcl  Layout and congestion pictures from a DEF
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+set stem $::env(IMAGE_STEM)
+set block [ord::get_db_block]
+set die_width [[$block getDieArea] dx]
+set resolution [expr {double($die_width) / [$block getDbUnitsPerMicron] / 1600}]
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Display options go with each picture, as the session has no window
+set layout_options {
+    {{Nets/Power} false}
+    {{Nets/Ground} false}
+    {{Layers/TopMetal1} false}
+    {{Layers/TopVia1} false}
+}
+set options {}
+foreach option $layout_options {
+    lappend options -display_option $option
+}
+save_image -resolution $resolution {*}$options $stem.png
+
+# ----------------------------------------------------------------------------
+# Wire demand
+# ----------------------------------------------------------------------------
+save_image -resolution $resolution {*}$options \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${stem}_demand.png

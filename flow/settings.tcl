@@ -1,0 +1,141 @@
+# ============================================================================
+# settings.tcl  Layout settings of the d2d macro, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir $::env(PLATFORM_DIR)
+set sram_master  RM_IHPSG13_1P_256x48_c2_bm_bist
+
+set tech_lef    $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs   [list $platform_dir/lef/sg13g2_stdcell.lef $platform_dir/lef/$sram_master.lef]
+
+# The SRAM views come from the kit's own folder: the flow platform's copy
+# gives the read data pins a capacitance limit of 6.4e-14 pF, not 0.064.
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+set corner_libs [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+
+set wire_rc_script $platform_dir/setRC.tcl
+set site_name      CoreSite
+
+# Cells that layout must not add
+set dont_use_cells {
+    sg13g2_sighold
+    sg13g2_lgcp_1
+    sg13g2_dfrbp_2
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+    sg13g2_dllr*
+    sg13g2_dlh*
+    sg13g2_antennanp
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization    0.63
+set core_aspect         2.0
+set core_margin         12.0
+set logic_height_min    200.0
+
+# Macro stacks. Each pair faces across a pin channel that opens east and
+# west; the lowest reference SRAM faces south into the core.
+set reference_pattern   {*reference*}
+set test_pattern        {*test*}
+set channel_height      80.0
+set test_stack_margin   60.0
+set macro_halo_x        10.0
+set macro_halo_y        4.0
+set channel_density     50
+set capture_rows        4
+
+# Routing tracks of the cell grid (the kit's own miss it)
+set track_x_pitch       0.48
+set track_y_pitch       0.42
+set signal_layers       Metal2-Metal5
+set routing_layer_min   Metal1
+set routing_layer_max   Metal5
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set south_pin_layer     Metal2
+set west_pin_layer      Metal3
+set stream_pin_span     {0.22 0.62}
+set defect_pin_span     {0.78 0.98}
+set west_pin_span       {0.30 0.70}
+set lane_map_document   doc/interface.rst
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_cell_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chain_count    16
+set clock_gate_master   sg13g2_slgcp_1
+set synchronizer_first  {*u_reset_sync*first_stage*}
+set synchronizer_second {*u_reset_sync*second_stage*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.44
+set top_strap_width     2.2
+set top_strap_pitch     75.6
+set top_strap_offset    13.6
+set macro_strap_width   2.0
+set macro_strap_spacing 2.0
+set macro_strap_pitch   30.0
+set macro_strap_offset  5.0
+set ir_drop_limit_pct   3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set placement_density   0.70
+set placement_seed      1
+set utilization_max     0.85
+
+# Global-route capacity kept back, read by placement and routing alike
+set layer_adjustment {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_fanout_max    8
+set clock_buffer_space  800
+set clock_skew_max      0.25
+set hold_margin         0.1
+
+# Unit gates of the RTL, on the root of the tree
+set unit_gate_patterns {
+    *unit_gate.gate_cell
+    *step_gate.gate_cell
+    *ring.head_gate.gate_cell
+    *ring.ring_?_gate.gate_cell
+}
+
+# SRAM clocks run this much ahead of the registers
+set sram_clock_advance  0.5
+set sram_clock_buffer   sg13g2_buf_8
+set sram_buffer_delay   0.25
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set route_iterations    100
