@@ -35,7 +35,7 @@ endef
 define run_image
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
 	IMAGE_DEF=$(abspath $(2)) IMAGE_STEM=$(abspath $(3)) \
-	$(IMAGE_TOOL) -no_init -exit -gui $(1) > $(3).log 2>&1 || (tail -20 $(3).log; exit 1)
+	$(IMAGE_TOOL) -no_init -exit $(1) > $(3).log 2>&1 || (tail -20 $(3).log; exit 1)
 endef
 
 # Floorplan check on a DEF
