@@ -45,8 +45,9 @@ foreach {ports span} [list $stream_ports $stream_pin_span $defect_ports $defect_
 # ----------------------------------------------------------------------------
 # West edge
 # ----------------------------------------------------------------------------
+# The order runs north to south
 set west_ports [west_pin_order]
-foreach port $west_ports y [spread $west_ports $west_pin_span $die_height] {
+foreach port $west_ports y [lreverse [spread $west_ports $west_pin_span $die_height]] {
     place_pin -pin_name $port -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
 }
 
