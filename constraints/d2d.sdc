@@ -9,11 +9,21 @@ if {[info exists SIGNOFF_MODE]} {
     set timing_mode $SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set timing_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(TIMING_MODE)]} {
+    set timing_mode $::env(TIMING_MODE)
 } else {
     set timing_mode flow
 }
-if {$timing_mode ni {func shift flow}} {
+if {$timing_mode ni {func shift flow synthesis}} {
     error "d2d.sdc: unknown mode $timing_mode"
+}
+
+# Synthesis times the flow mode without the reset bound. Its exception would
+# cover every enable that the synchronized reset reaches, and synthesis keeps
+# such enables as multiplexers instead of clock gates.
+set reset_bounded [expr {$timing_mode ne "synthesis"}]
+if {$timing_mode eq "synthesis"} {
+    set timing_mode flow
 }
 
 # ----------------------------------------------------------------------------
@@ -99,11 +109,13 @@ set_output_delay {*}$outside -min 0.0                 $scan_outputs
 # ----------------------------------------------------------------------------
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 
-# rst_n is asynchronous to clk. Its release is retimed by the two-flop
-# reset synchronizer (and passed straight through only in scan mode), so
-# the pin keeps a bound on its wire and buffer delay instead of a cycle.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+if {$reset_bounded} {
+    # rst_n is asynchronous to clk. Its release is retimed by the two-flop
+    # reset synchronizer (and passed straight through only in scan mode), so
+    # the pin keeps a bound on its wire and buffer delay instead of a cycle.
+    set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 
-# The assertion edge of rst_n has no hold relation to clk, for the same
-# reason, so its hold and removal checks are cut.
-set_false_path -hold -from [get_ports rst_n]
+    # The assertion edge of rst_n has no hold relation to clk, for the same
+    # reason, so its hold and removal checks are cut.
+    set_false_path -hold -from [get_ports rst_n]
+}
