@@ -16,7 +16,7 @@ define run_synthesis
 	mkdir -p $(2)
 	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) \
 	SYNTH_NETLIST=$(abspath $(1)) SYNTH_REPORTS=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_THREADS=$(FLOW_THREADS) TIMING_MODE=synthesis \
 	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
 endef
 
