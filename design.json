@@ -52,6 +52,7 @@
       "+test=partial",
       "+test=zero_limits",
       "+test=fit_cases",
+      "+test=fit_slots",
       "+test=edges",
       "+test=backpressure",
       "+test=drain_start",

@@ -12,7 +12,7 @@ import numpy as np
 
 from correlator import BAND_ROWS, LINE_PIXELS, LINE_WORDS, SEGMENTS, band_sums
 from fitter import fit
-from packer import defect_record, deliver, unpack
+from packer import RECORD_LATENCY, defect_record, deliver, unpack
 from protocol import DRAIN_ROWS, decode, split_line, unpack_words
 from resampler import resample_row
 from thresholder import care_pixels, classify, limit, segment_sad
@@ -22,6 +22,10 @@ RESET_MARGIN = 40
 
 # A drain step up to this many edges after an early start may still be recorded
 EARLY_SLACK = 4
+
+# Records of a cut swath that reach the packer later than this after the cut
+# are discarded in its wait, whatever the exact pipeline depth
+DISCARD_MARGIN = 4
 
 FLAG_EXACT       = 1 << 0
 FLAG_SUBSEQUENCE = 1 << 1
@@ -169,6 +173,13 @@ def capped_records(swath):
     return records, dropped
 
 
+def admissible(swath):
+    if swath.end_kind not in ("error", "early"):
+        return swath.candidates
+    return [candidate for candidate in swath.candidates
+            if candidate.edge + RECORD_LATENCY <= swath.end_edge + DISCARD_MARGIN]
+
+
 def run(control, test, ref, tail_edges):
     stream = decode(control, test, ref, tail_edges)
     for swath in stream.swaths:
@@ -181,7 +192,7 @@ def run(control, test, ref, tail_edges):
     logical = []
     capped = []
     for swath in stream.swaths:
-        logical += [candidate.record for candidate in swath.candidates]
+        logical += [candidate.record for candidate in admissible(swath)]
         capped += capped_records(swath)[0]
         if swath.index in end_of:
             logical.append(end_of[swath.index].record())

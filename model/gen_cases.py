@@ -11,7 +11,7 @@ from pathlib import Path
 import numpy as np
 
 from correlator import LINE_PIXELS, LINE_WORDS
-from d2d_model import FLAG_EXACT, FLAG_LATENCY, FLAG_SUBSEQUENCE, FLAG_THROUGHPUT, run
+from d2d_model import FLAG_EXACT, FLAG_LATENCY, FLAG_SUBSEQUENCE, FLAG_THROUGHPUT, admissible, run
 from packer import MERGED, deliver, unpack
 from protocol import (CARE_MASK, CONFIG_IN_SWATH, EARLY_START, LINE_FORMAT, RECORD_CAP, REF_LINE_START,
                       REF_SWATH_END, REF_SWATH_START, REF_VALID, SEGMENT_LIMITS, STREAM_MISMATCH,
@@ -265,6 +265,63 @@ def case_fit_cases():
 
 
 @case
+def case_fit_slots():
+    # Gains 0, so the limits stay at the floors whatever the previous band gave
+    config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 150, 150)) for segment in range(4)]
+    stimulus = start(config)
+    scene = Scene(80, 1101)
+    texture = Texture(1102, shortest=10.0, longest=30.0, contrast=120.0)
+    faint = Texture(1103, contrast=4.0)
+    band = [np.arange(16 * b, 16 * b + 16) for b in range(5)]
+    segment = [np.arange(256 * s, 256 * s + 256) for s in range(4)]
+    shifts = [(1.3, 0.6), (-1.4, -0.5), (0.7, -0.8), (-0.6, 0.45)]
+
+    # Offsets well away from zero, the same in every band
+    for s in range(4):
+        scene.paint(texture, shifts[s], columns=segment[s], noise=2.0)
+
+    # Band 1: flat test in segments 0-2, banks 4-6 of the swath. The fitter
+    # takes banks round three slots, so each slot sees one flat test band.
+    for s in range(3):
+        scene.paint(faint, shifts[s], band[1], segment[s], test=False)
+        scene.paint(Flat(2048), rows=band[1], columns=segment[s], ref=False)
+
+    # Band 3: flat reference over every window of segments 0-2 (banks 12-14)
+    scene.paint(Texture(1104, contrast=6.0), rows=band[3], columns=np.arange(0, 768), ref=False)
+    scene.paint(Flat(2048), rows=np.arange(47, 65), columns=np.arange(0, 772), test=False)
+
+    scene.scatter(40, [*band[0], *band[2], *band[4]], range(LINE_PIXELS), low=300, high=900)
+    stimulus.swath(SwathCycles(scene.test, scene.ref))
+    stimulus.idle(64)
+
+    def check(result):
+        fits = fits_of(result, 0)
+        offsets = result.stream.swaths[0].trace["offsets"]
+        for s in range(3):
+            require(fits[(s, 1)].reason == "flat test", f"segment {s} band 1 {fits[(s, 1)].reason}")
+            require(fits[(s, 3)].reason == "no valid offset", f"segment {s} band 3 {fits[(s, 3)].reason}")
+            for kept, measured in ((2, 0), (4, 2)):
+                fitted = fits[(s, measured)]
+                require(fitted.update and offsets[kept][s] == (fitted.ox, fitted.oy),
+                        f"segment {s} band {kept} offset {offsets[kept][s]}")
+                require(min(abs(fitted.ox), abs(fitted.oy)) >= 8, f"segment {s} band {measured} offset near zero")
+        require(all(fits[(3, b)].update for b in range(4)), "segment 3 without a fit")
+
+        # Clearing the offset in place of keeping it must change records in bands 2 and 4
+        stream = result.stream
+        for kept in (2, 4):
+            for s in range(3):
+                good = resample_row(stream.swaths[0].trace["ref"], 16 * kept + 5, offsets[kept], 79)
+                cleared = list(offsets[kept])
+                cleared[s] = (0, 0)
+                bad = resample_row(stream.swaths[0].trace["ref"], 16 * kept + 5, cleared, 79)
+                columns = segment[s]
+                require(np.abs(good[columns] - bad[columns]).max() > 200,
+                        f"segment {s} band {kept}: a cleared offset hardly changes the resampled row")
+    return Case(stimulus, FLAG_EXACT, [check])
+
+
+@case
 def case_edges():
     config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 200, 200)) for segment in range(4)]
     stimulus = start(config)
@@ -366,6 +423,9 @@ def case_drain_start():
     for row in range(29, 32):
         for x in (40, 300, 520, 777, 1000):
             first.plant(row, x, 1400)
+
+    # Steps of the drain made a few cycles before each start, still in flight
+    first.plant(30, 4 * 138 + 2, 1400)
     stimulus.swath(SwathCycles(first.test, first.ref))
     end_word = stimulus.last_swath_word
 
@@ -387,6 +447,7 @@ def case_drain_start():
     def check(result):
         ends = end_records(result.logical)
         require([end["flags"] for end in ends] == [EARLY_START, 0], f"flags {ends}")
+        require(in_flight(result.stream.swaths[0]), "no record in flight at the early start")
         old = result.stream.swaths[0].trace
         require(all(old["offsets"][1][segment] != (0, 0) for segment in range(4)), "zero offsets in swath 1")
         fits = fits_of(result, 1)
@@ -416,10 +477,13 @@ def case_protocol():
         ("end on row 3", (3, 255), both_swath_end, 0, SWATH_END_FORMAT, 3),
         ("end on row 15", (15, 255), both_swath_end, 0, SWATH_END_FORMAT, 15),
         ("config in swath", (3, 10), TEST_CONFIG, 0, CONFIG_IN_SWATH, 3),
+        ("start mismatch", (0, 0), 0, REF_SWATH_START, STREAM_MISMATCH, 0),
     ]
     for number, (name, (row, word), set_bits, clear_bits, _, _) in enumerate(errors):
         scene = textured_scene(row + 2, 800 + number, shifts, defects=0)
         scene.scatter(12, range(0, 2), range(LINE_PIXELS), low=600)
+        if row >= 3:
+            plant_in_flight(scene, row, word)
         cycles = SwathCycles(scene.test, scene.ref)
         cycles.set_bits(row, word, set_bits)
         cycles.clear_bits(row, word, clear_bits)
@@ -429,13 +493,47 @@ def case_protocol():
         stimulus.swath(cycles)
         stimulus.idle(SWATH_GAP)
 
+    # A swath start without its reference marker in a drain ends the old
+    # swath early and is itself abandoned in the same cycle
+    complete = textured_scene(32, 820, shifts, defects=0)
+    complete.scatter(20, range(0, 32), range(LINE_PIXELS), low=600)
+    complete.plant(30, 4 * 240 + 1, 1500)
+    stimulus.swath(SwathCycles(complete.test, complete.ref))
+    stimulus.idle_until(stimulus.last_swath_word + 500)
+    failed = textured_scene(2, 821, shifts, defects=0)
+    cycles = SwathCycles(failed.test, failed.ref)
+    cycles.clear_bits(0, 0, REF_SWATH_START)
+    cycles.truncate(0, 0, extra=24)
+    stimulus.swath(cycles, early=True)
+    stimulus.idle(64)
+
     def check(result):
         ends = end_records(result.logical)
-        require(len(ends) == len(errors), f"{len(ends)} end-of-swath records")
+        require(len(ends) == len(errors) + 2, f"{len(ends)} end-of-swath records")
         for end, (name, _, _, _, flags, rows) in zip(ends, errors):
             require(end["flags"] == flags and end["rows"] == rows, f"{name}: {end}")
+        early, failed = ends[-2:]
+        require(early["flags"] == EARLY_START and early["rows"] == 32, f"early start {early}")
+        require(failed["flags"] == STREAM_MISMATCH and failed["rows"] == 0
+                and failed["sequence"] != early["sequence"], f"failed start {failed}")
         require(defect_count(result.logical) > 0, "no defect record ahead of the errors")
+        for swath in result.stream.swaths:
+            if swath.rows >= 3:
+                require(in_flight(swath), f"swath {swath.index}: no record in flight at the error")
     return Case(stimulus, FLAG_SUBSEQUENCE, [check])
+
+
+def plant_in_flight(scene, row, word):
+    """A defect whose step comes three words before the word at (row, word)."""
+    position = row * LINE_WORDS + word - 3
+    live_row, live_word = divmod(position, LINE_WORDS)
+    scene.plant(live_row - 3, 4 * (live_word - 1) + 1, 1500)
+
+
+def in_flight(swath):
+    """Records made before a cut that the packer must discard in its wait."""
+    kept = {id(candidate) for candidate in admissible(swath)}
+    return [candidate for candidate in swath.candidates if id(candidate) not in kept]
 
 
 @case
