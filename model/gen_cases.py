@@ -286,6 +286,12 @@ def case_fit_slots():
         scene.paint(faint, shifts[s], band[1], segment[s], test=False)
         scene.paint(Flat(2048), rows=band[1], columns=segment[s], ref=False)
 
+    # Segment 3: bands 0 and 2 of low contrast, where a small error in any
+    # sum moves the fit, each followed by a band that shows the offset
+    weak = Texture(1105, shortest=10.0, longest=30.0, contrast=5.0)
+    for b in (0, 2):
+        scene.paint(weak, shifts[3], band[b], segment[3], noise=0.5)
+
     # Band 3: flat reference over every window of segments 0-2 (banks 12-14)
     scene.paint(Texture(1104, contrast=6.0), rows=band[3], columns=np.arange(0, 768), ref=False)
     scene.paint(Flat(2048), rows=np.arange(47, 65), columns=np.arange(0, 772), test=False)
