@@ -23,24 +23,24 @@ endef
 # Layout stage: $(1) stage name, $(2) input database or empty, $(3) output database
 define run_layout
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	FLOW_STAGE=$(1) FLOW_DIR=$(abspath flow) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	FLOW_STAGE=$(1) FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
 	DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	$(if $(2),INPUT_DB=$(abspath $(2))) OUTPUT_DB=$(abspath $(3)) \
 	TOOL_HOOKS=$(abspath $(TOOL_HOOKS)) LANE_MAP=$(abspath $(LANE_MAP)) \
-	$(PNR_TOOL) -exit flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
+	$(PNR_TOOL) -exit $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
 endef
 
 # Layout picture from a DEF: $(1) script, $(2) DEF, $(3) output stem
 define run_image
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	IMAGE_DEF=$(abspath $(2)) IMAGE_STEM=$(abspath $(3)) \
 	$(IMAGE_TOOL) -no_init -exit $(1) > $(3).log 2>&1 || (tail -20 $(3).log; exit 1)
 endef
 
 # Floorplan check on a DEF
 define run_check
-	FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $(1)) \
+	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $(1)) \
 	LANE_MAP=$(abspath $(LANE_MAP)) \
 	$(IMAGE_TOOL) -no_init -exit checks/floorplan_check.tcl
 endef
