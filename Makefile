@@ -8,7 +8,9 @@ SDC_FILE      := constraints/d2d.sdc
 LANE_MAP      := doc/interface.rst
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-BUILD         := build/flow
+# A trial runs a copy of the scripts in a build folder of its own
+BUILD         ?= build/flow
+FLOW_SCRIPTS  ?= flow
 FLOW_REPORTS  := $(BUILD)/reports
 FLOW_LOGS     := $(BUILD)/logs
 STAMP_DIR     := $(BUILD)/stamps
@@ -47,14 +49,14 @@ SECTION_global_route := Global route
 
 settings_up_to = awk -v section="$(SECTION_$(1))" \
 	'prior ~ /^\# -+$$/ && /^\# [A-Z]/ { if (found) exit; if (substr($$0, 3) == section) found = 1 } { print; prior = $$0 }' \
-	flow/settings.tcl
+	$(FLOW_SCRIPTS)/settings.tcl
 
-$(STAMP_DIR)/settings/%.md5: flow/settings.tcl
+$(STAMP_DIR)/settings/%.md5: $(FLOW_SCRIPTS)/settings.tcl
 	@mkdir -p $(@D)
 	@$(call settings_up_to,$*) | md5sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-stage_inputs = $(call stamp,flow/$(1).tcl flow/common.tcl $(SDC_FILE)) $(STAMP_DIR)/settings/$(1).md5
+stage_inputs = $(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/common.tcl $(SDC_FILE)) $(STAMP_DIR)/settings/$(1).md5
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -72,7 +74,7 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
 $(BUILD)/1_floorplan.odb: $(call stamp,$(SYNTH_NETLIST)) $(call stage_inputs,floorplan)
 	$(call run_layout,floorplan,,$@)
 
-$(BUILD)/2_pins.odb: $(call stamp,$(BUILD)/1_floorplan.odb flow/pin_order.tcl $(wildcard $(LANE_MAP))) $(call stage_inputs,pins)
+$(BUILD)/2_pins.odb: $(call stamp,$(BUILD)/1_floorplan.odb $(FLOW_SCRIPTS)/pin_order.tcl $(wildcard $(LANE_MAP))) $(call stage_inputs,pins)
 	$(call run_layout,pins,$(BUILD)/1_floorplan.odb,$@)
 
 $(BUILD)/3_scan_insert.odb: $(call stamp,$(BUILD)/2_pins.odb) $(call stage_inputs,scan_insert)

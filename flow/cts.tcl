@@ -38,8 +38,8 @@ foreach inst $unit_gates {
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set box [[$iterm getInst] getBBox]
-        incr x [$box xCenter]
-        incr y [$box yCenter]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
         incr sinks
     }
     if {$sinks == 0} continue
@@ -87,36 +87,41 @@ set register_latency [mean_clock_arrival clk slow]
 set sram_target [expr {$register_latency - $sram_clock_advance}]
 
 # Taps are taken only from the free part of the tree, reached from the
-# clock pin through buffers alone: a net behind a gate would stop the SRAM
-# clock with that gate, and one behind an inverter would turn it over.
+# clock pin through buffers and inverters alone, with the clock's own
+# polarity: a net behind a gate would stop the SRAM clock with that gate.
 set taps {}
-set frontier [list $clock_net]
+set frontier [list [list $clock_net 0]]
 set seen [dict create]
 while {[llength $frontier]} {
-    set net [lindex $frontier 0]
+    lassign [lindex $frontier 0] net inversions
     set frontier [lrange $frontier 1 end]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
-        set buffer [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-        set output [$buffer findITerm X]
-        set arrival [clock_arrival "[$buffer getName]/X"]
-        if {$arrival eq "" || [$output getNet] eq "NULL"} continue
-        set box [$buffer getBBox]
-        lappend taps [list [$output getNet] [$box xCenter] [$box yCenter] $arrival]
-        lappend frontier [$output getNet]
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
+        set output [$cell findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+        if {[$output getNet] eq "NULL"} continue
+        set parity [expr {($inversions + [string match sg13g2_inv_* $master]) % 2}]
+        lappend frontier [list [$output getNet] $parity]
+        if {$parity} continue
+        set arrival [clock_arrival "[$cell getName]/[[$output getMTerm] getName]"]
+        if {$arrival eq ""} continue
+        set box [$cell getBBox]
+        lappend taps [list [$output getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
     }
 }
+puts "clock tree: [llength $taps] taps for the SRAM clocks"
 
 # The tap of a channel is a tree net near it whose arrival best leaves
 # room for one buffer and its wire before the SRAM target.
 proc nearest_tap {x y delay} {
     global taps sram_target dbu
+    set best ""
+    set best_gap 1e9
     foreach reach {250 500 1000 4000} {
-        set best ""
-        set best_gap 1e9
         foreach tap $taps {
             lassign $tap net tap_x tap_y arrival
             if {abs($tap_x - $x) + abs($tap_y - $y) > $reach * $dbu} continue
@@ -126,11 +131,12 @@ proc nearest_tap {x y delay} {
                 set best $tap
             }
         }
-        if {$best ne ""} {
-            return $best
-        }
+        if {$best_gap < 0.05} break
     }
-    error "clock tree: no tap for the SRAM clocks near $x $y"
+    if {$best eq ""} {
+        error "clock tree: no tap for the SRAM clocks near $x $y"
+    }
+    return $best
 }
 
 set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -225,6 +231,7 @@ estimate_parasitics -placement
 repair_design -max_utilization [expr {100 * $utilization_max}]
 repair_timing -setup -max_utilization [expr {100 * $utilization_max}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_max}]
+repair_design -max_utilization [expr {100 * $utilization_max}]
 detailed_placement
 check_placement
 

@@ -48,7 +48,7 @@ set logic_height_min    200.0
 # west; the lowest reference SRAM faces south into the core.
 set reference_pattern   {*reference*}
 set test_pattern        {*test*}
-set channel_height      80.0
+set channel_height      100.0
 set test_stack_margin   60.0
 set macro_halo_x        10.0
 set macro_halo_y        4.0
@@ -105,6 +105,7 @@ set ir_drop_limit_pct   3
 set placement_density   0.70
 set placement_seed      1
 set utilization_max     0.85
+set port_buffer         sg13g2_buf_2
 
 # Global-route capacity kept back, read by placement and routing alike
 set layer_adjustment {
