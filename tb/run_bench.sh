@@ -29,7 +29,7 @@ fi
 if [ $# -gt 0 ]; then
     runs=("$@")
 else
-    runs=(workload idle partial zero_limits fit_cases edges backpressure drain_start protocol reset config)
+    runs=(workload idle partial zero_limits fit_cases edges backpressure drain_start protocol reset config fit_slots)
 fi
 
 failed=0
