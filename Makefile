@@ -56,7 +56,8 @@ $(STAMP_DIR)/settings/%.md5: $(FLOW_SCRIPTS)/settings.tcl
 	@$(call settings_up_to,$*) | md5sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-stage_inputs = $(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/common.tcl $(SDC_FILE)) $(STAMP_DIR)/settings/$(1).md5
+stage_inputs = $(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/common.tcl $(SDC_FILE) \
+    $(wildcard $(TOOL_HOOKS)/session.tcl $(TOOL_HOOKS)/$(1).tcl)) $(STAMP_DIR)/settings/$(1).md5
 
 # ----------------------------------------------------------------------------
 # Synthesis

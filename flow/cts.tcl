@@ -61,11 +61,14 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Options of the router's own, if its hook gives any
+if {![info exists tree_options]} {
+    set tree_options {}
+}
 estimate_parasitics -placement
-clock_tree_synthesis \
+clock_tree_synthesis {*}$tree_options \
     -sink_clustering_size $clock_fanout_max \
-    -distance_between_buffers $clock_buffer_space \
-    -max_skew $clock_skew_max
+    -distance_between_buffers $clock_buffer_space
 
 # ----------------------------------------------------------------------------
 # SRAM clock tap

@@ -70,7 +70,6 @@ set west_pin_layer      Metal3
 set stream_pin_span     {0.22 0.62}
 set defect_pin_span     {0.78 0.98}
 set west_pin_span       {0.30 0.70}
-set lane_map_document   doc/interface.rst
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -97,7 +96,6 @@ set macro_strap_width   2.0
 set macro_strap_spacing 2.0
 set macro_strap_pitch   30.0
 set macro_strap_offset  5.0
-set ir_drop_limit_pct   3
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -120,7 +118,6 @@ set layer_adjustment {
 # ----------------------------------------------------------------------------
 set clock_fanout_max    8
 set clock_buffer_space  800
-set clock_skew_max      0.25
 set hold_margin         0.1
 
 # Unit gates of the RTL, on the root of the tree
