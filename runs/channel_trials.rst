@@ -2,11 +2,10 @@ Pin channel trials
 ==================
 
 The first trial global route of the full design overflowed at the mouths of
-every SRAM pin channel and in the 60 um strip east of the test stack:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 5827 gcell edges exceed the adjusted capacity by 19747 tracks; all have free tracks.
+every SRAM pin channel and in the 60 um strip east of the test stack: 5,827
+gcell edges exceeded their adjusted capacity by 19,747 tracks, while every
+edge still had free tracks. The router's summaries of the trials stand in
+``tools/logs/channel_trials.txt``.
 
 Inside a channel Metal2 and Metal4 run into the SRAMs, so the read and write
 buses leave along Metal3 and Metal5 only, and Metal3 keeps half its tracks

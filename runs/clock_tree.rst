@@ -25,12 +25,10 @@ Skew (ps)                431            361            204
 
 The unit gates were first moved next to the clock pin, so that only the
 stretch of tree ahead of them would run while a unit is idle. The tree
-builder then balanced the gated branches against the free ones poorly:
-
-.. code-block:: text
-
-   [WARNING CTS-0927] clk reaches a clock gate or divider 2614.0 ps before its last register.
-   [INFO CTS-0901]  Latency 1796.6 - 2823.7 ps, skew 1027.2 ps
+builder then balanced the gated branches against the free ones poorly: the
+clock reached the gates 2.6 ns before the last register behind them, and
+the registers saw 1.8 to 2.8 ns of latency, a skew of 1,027 ps. The tree
+builder's summaries of all these trials stand in ``tools/logs/clock_tree.txt``.
 
 Moving each unit gate to the middle of the registers that it clocks keeps it
 on the root of the tree, with the whole of its unit's tree behind it, and

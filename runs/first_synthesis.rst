@@ -21,15 +21,9 @@ top and ``u_reset_sync`` 252          1,000      2,076
 Total                    162,735      125,000    2,350,005
 ======================== ============ ========== =============
 
-Synthesis reported only 22 leaf clock gates for 103 register bits, and kept
-2,449 enables as multiplexers:
-
-.. code-block:: text
-
-   Note: [SEQ-011] module d2d: 22 clock gates for 103 bits, of which 0 keep a
-   multiplexer; no gate for 0 bits in small sets and 2449 with a late or untimed enable
-   Note: [FLOW-040] 162746 cells, 20257 of them registers, area 3128464.6; the
-   clock of 6.25 ns is missed by 0.54 ns
+Synthesis made only 22 leaf clock gates for 103 register bits, kept 2,449
+enables as multiplexers, and estimated that the clock was missed by
+0.54 ns (its notes stand in ``tools/logs/first_synthesis.txt``).
 
 The bound on ``rst_n`` in the constraints was the cause: synthesis treats
 every enable that the synchronized reset reaches as lying on an exception

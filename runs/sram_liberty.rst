@@ -2,14 +2,13 @@ SRAM read data load limit
 =========================
 
 The first placement of the full design missed setup by 0.449 ns on the SRAM
-read paths, and every SRAM read data pin broke its capacitance limit:
+read paths, and all 528 SRAM read data pins broke their capacitance limit
+(``tools/logs/sram_liberty.txt``). The load report showed:
 
 .. code-block:: text
 
-   [WARNING RSZ-9601] The capacitance limit, less the margin, is still not met at
-   528 driver(s), such as u_line_buffers.reference_slot\[0\]...memory/A_DOUT[24].
-
-   u_line_buffers.reference_slot[5]...memory/A_DOUT[24]  limit 0.00  cap 0.12
+   Pin                                                    Limit     Cap   Slack
+   u_line_buffers.reference_slot[5]...memory/A_DOUT[24]    0.00    0.12   -0.12 (VIOLATED)
 
 Cause
 -----
