@@ -143,3 +143,10 @@ check-floorplan: $(BUILD)/placed.def
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Hand-off views, own checks and continuous integration
+# ----------------------------------------------------------------------------
+-include flow/views.mk
+-include checks/checks.mk
+-include ci.mk
