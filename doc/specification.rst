@@ -340,15 +340,15 @@ Each ``RM_IHPSG13_1P_256x48_c2_bm_bist`` is 596.48 um by 118.78 um with all
 signal pins on Metal2 along one long edge and supply pins on Metal4. Metal5
 is the only signal layer over the SRAMs and runs east to west, so the SRAMs
 keep their own pin access (R0 and MX). They are stacked in facing pairs, each
-pair's pins on one shared channel of about 80 um that opens east and west. A
-pair with its channel is ``2 * 118.78 + 80 = 317.6 um`` tall.
+pair's pins on one shared channel of 100 um that opens east and west. A
+pair with its channel is ``2 * 118.78 + 100 = 337.6 um`` tall.
 
 The seven reference SRAMs form one stack at the north centre, three pairs and
 a single SRAM whose pins face south into the open core, about 600 um by
-1,070 um. The rows that the correlator needs are selected beside the stack
+1,130 um. The rows that the correlator needs are selected beside the stack
 and sent west to the correlator, and the rows that the resampler needs are
 sent east. The four test SRAMs form a second stack of two pairs at the
-north-east, about 600 um by 640 um, above the thresholder and the packer,
+north-east, about 600 um by 680 um, above the thresholder and the packer,
 which sit at the south-east corner by the defect pins. The input registers
 and the write pipeline sit along the south edge, and the write buses enter
 the channels from their ends. The read registers sit in the channels at the
@@ -365,5 +365,33 @@ The static IR-drop limit is 3% per rail.
 11 Size
 =======
 
-The planned size is 105,000 cells. The figure of the first synthesis at full
-size replaces it here, unit by unit, when it is measured.
+The statement of work planned about 105,000 cells and the plan 125,000. The
+first synthesis at full size gave 162,735 cells, because the constraints'
+reset bound kept register enables as multiplexers. Once synthesis read the
+constraints without that bound, and the correlator handed its squares sums
+to the peak fitter, the same function came to 130,320 cells. That count,
+below the 135,000 at which the microarchitecture would have to be made
+cheaper, is the planned size from here on. It is given by unit in the
+following table (slow corner, leaf clock gates inferred, registers kept by
+name).
+
+======================= ======== ================
+Unit                    Cells    Area (um2)
+======================= ======== ================
+``u_correlator``        60,153   968,447
+``u_resampler``         36,246   434,819
+``u_peak_fitter``       18,146   386,239
+``u_line_buffers``      8,691    174,620
+``u_defect_packer``     3,212    84,921
+``u_thresholder``       2,827    44,984
+``u_config_regs``       561      23,085
+``u_stream_input``      286      9,275
+top and ``reset_sync``  198      1,675
+Total                   130,320  2,128,064
+======================= ======== ================
+
+The eleven SRAMs add 779,349 um2. At 63% starting utilization the core is
+``(2,128,064 + 779,349) / 0.63 = 4.61 mm2``, laid out as 3,038.4 um by
+1,519.6 um (2:1). The SRAM stacks use 100 um pin channels in place of the
+80 um first planned, because the trial global route overflowed less with
+them (the run records give the figures).
