@@ -1,0 +1,19 @@
+# ============================================================================
+# ci.mk  Continuous integration targets
+# ============================================================================
+
+SIGNOFF_CI_OUT := build/signoff/ci
+
+.PHONY: ci ci-function ci-units ci-model
+
+ci: ci-function ci-units ci-model ci-flow
+
+# Sign-off checks of function: lock, design, bench and mutants
+ci-function:
+	signoff run signoff/d2d.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_CI_OUT)
+
+ci-units:
+	bash tests/run_units.sh
+
+ci-model:
+	python3 -m pytest -q tests/model
