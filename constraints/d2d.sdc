@@ -79,30 +79,52 @@ set scan_inputs    [get_ports {scan_in[*] scan_en scan_mode}]
 set scan_outputs   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
+# Ports without data in a mode
+# ----------------------------------------------------------------------------
+# The stream and defect ports carry no data while the chains shift, and the
+# scan ports none in functional operation, so these ports are cut in that
+# mode. Each still gets a delay of zero, so that no port is left without
+# one, and the false path keeps that delay from being timed as a budget.
+proc cut_ports {inputs outputs} {
+    global outside
+    set_input_delay  {*}$outside 0.0 $inputs
+    set_output_delay {*}$outside 0.0 $outputs
+    set_false_path -from $inputs
+    set_false_path -to   $outputs
+}
+
+# ----------------------------------------------------------------------------
 # Pixel streams and defect interface
 # ----------------------------------------------------------------------------
-# In shift mode these ports carry no data; they keep a delay at the shift
-# clock so that no endpoint is left unconstrained.
-set stream_input_budget  [dict get {func 2.8 flow 2.8 shift 10.0} $timing_mode]
-set defect_output_budget [dict get {func 3.1 flow 3.1 shift 10.0} $timing_mode]
-
-set_input_delay  {*}$outside -max $stream_input_budget  $stream_inputs
-set_input_delay  {*}$outside -min 0.0                   $stream_inputs
-set_output_delay {*}$outside -max $defect_output_budget $defect_outputs
-set_output_delay {*}$outside -min 0.0                   $defect_outputs
+if {$timing_mode in {func flow}} {
+    set_input_delay  {*}$outside -max 2.8 $stream_inputs
+    set_input_delay  {*}$outside -min 0.0 $stream_inputs
+    set_output_delay {*}$outside -max 3.1 $defect_outputs
+    set_output_delay {*}$outside -min 0.0 $defect_outputs
+} else {
+    # Shift: the tester drives only the scan ports and reads only scan_out
+    cut_ports $stream_inputs $defect_outputs
+}
 
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# At the functional clock the scan ports get the stream budgets, which keeps
-# the scan_en tree short enough for shift without a second layout mode.
-set scan_input_budget  [dict get {func 2.8 flow 2.8 shift 10.0} $timing_mode]
-set scan_output_budget [dict get {func 3.1 flow 3.1 shift 10.0} $timing_mode]
-
-set_input_delay  {*}$outside -max $scan_input_budget  $scan_inputs
-set_input_delay  {*}$outside -min 0.0                 $scan_inputs
-set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
-set_output_delay {*}$outside -min 0.0                 $scan_outputs
+# The layout gives the scan ports the stream budgets at the functional
+# clock, which keeps the scan_en tree short enough for shift without a
+# second layout mode.
+if {$timing_mode in {shift flow}} {
+    set scan_input_budget  [dict get {flow 2.8 shift 10.0} $timing_mode]
+    set scan_output_budget [dict get {flow 3.1 shift 10.0} $timing_mode]
+    set_input_delay  {*}$outside -max $scan_input_budget  $scan_inputs
+    set_input_delay  {*}$outside -min 0.0                 $scan_inputs
+    set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
+    set_output_delay {*}$outside -min 0.0                 $scan_outputs
+} else {
+    # Functional: scan_en and scan_mode are held at 0 above, scan_in feeds
+    # only the unselected scan inputs, and scan_out only follows the last
+    # flop of each chain
+    cut_ports [get_ports {scan_in[*]}] $scan_outputs
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset

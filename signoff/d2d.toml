@@ -20,9 +20,11 @@ sdc  = ["constraints/d2d.sdc"]
 name = "shift"
 sdc  = ["constraints/d2d.sdc"]
 
-# Memories
+# Memories, timed by the kit's own views: the flow platform's copy gives
+# the read data pins a capacitance limit of zero
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Scan chains stitched in layout
 [[inserted]]
