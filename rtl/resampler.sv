@@ -144,21 +144,26 @@ module resampler (
         .outer_second (vertical_outer_second)
     );
 
+    // Every column keeps its own copy of the vertical coefficients. A single
+    // copy drove 84 multiplier inputs, and its buffer tree took about 2 ns
+    // of the multiply cycle after placement.
     logic [SPAN-1:0] select_pixels [TAPS];
-    logic [6:0]      select_outer_first;
-    logic [10:0]     select_inner_first;
-    logic [9:0]      select_inner_second;
-    logic [6:0]      select_outer_second;
+    logic [6:0]      select_outer_first  [COLUMNS];
+    logic [10:0]     select_inner_first  [COLUMNS];
+    logic [9:0]      select_inner_second [COLUMNS];
+    logic [6:0]      select_outer_second [COLUMNS];
     logic [4:0]      select_phase_x;
 
     always_ff @(posedge unit_clock) begin
         if (step_valid) begin
-            select_pixels       <= window_columns;
-            select_outer_first  <= vertical_outer_first;
-            select_inner_first  <= vertical_inner_first;
-            select_inner_second <= vertical_inner_second;
-            select_outer_second <= vertical_outer_second;
-            select_phase_x      <= offset_x[4:0];
+            select_pixels  <= window_columns;
+            select_phase_x <= offset_x[4:0];
+            for (int c = 0; c < COLUMNS; c++) begin
+                select_outer_first[c]  <= vertical_outer_first;
+                select_inner_first[c]  <= vertical_inner_first;
+                select_inner_second[c] <= vertical_inner_second;
+                select_outer_second[c] <= vertical_outer_second;
+            end
         end
     end
 
@@ -171,10 +176,10 @@ module resampler (
 
     always_comb begin
         for (int c = 0; c < COLUMNS; c++) begin
-            vertical_inner[c] = select_inner_first  * select_pixels[1][c*PIXEL_BITS +: PIXEL_BITS]
-                              + select_inner_second * select_pixels[2][c*PIXEL_BITS +: PIXEL_BITS];
-            vertical_outer[c] = select_outer_first  * select_pixels[0][c*PIXEL_BITS +: PIXEL_BITS]
-                              + select_outer_second * select_pixels[3][c*PIXEL_BITS +: PIXEL_BITS];
+            vertical_inner[c] = select_inner_first[c]  * select_pixels[1][c*PIXEL_BITS +: PIXEL_BITS]
+                              + select_inner_second[c] * select_pixels[2][c*PIXEL_BITS +: PIXEL_BITS];
+            vertical_outer[c] = select_outer_first[c]  * select_pixels[0][c*PIXEL_BITS +: PIXEL_BITS]
+                              + select_outer_second[c] * select_pixels[3][c*PIXEL_BITS +: PIXEL_BITS];
         end
     end
 
@@ -207,21 +212,24 @@ module resampler (
         .outer_second (horizontal_outer_second)
     );
 
+    // Horizontal coefficients are kept once per lane, for the same reason
     logic signed [VALUE_BITS-1:0] column_value [COLUMNS];
-    logic [6:0]                   column_outer_first;
-    logic [10:0]                  column_inner_first;
-    logic [9:0]                   column_inner_second;
-    logic [6:0]                   column_outer_second;
+    logic [6:0]                   column_outer_first  [LANES];
+    logic [10:0]                  column_inner_first  [LANES];
+    logic [9:0]                   column_inner_second [LANES];
+    logic [6:0]                   column_outer_second [LANES];
 
     always_ff @(posedge unit_clock) begin
         if (stage_valid[2]) begin
             for (int c = 0; c < COLUMNS; c++) begin
                 column_value[c] <= $signed(VALUE_BITS'(product_inner[c]) - VALUE_BITS'(product_outer[c]));
             end
-            column_outer_first  <= horizontal_outer_first;
-            column_inner_first  <= horizontal_inner_first;
-            column_inner_second <= horizontal_inner_second;
-            column_outer_second <= horizontal_outer_second;
+            for (int k = 0; k < LANES; k++) begin
+                column_outer_first[k]  <= horizontal_outer_first;
+                column_inner_first[k]  <= horizontal_inner_first;
+                column_inner_second[k] <= horizontal_inner_second;
+                column_outer_second[k] <= horizontal_outer_second;
+            end
         end
     end
 
@@ -234,10 +242,10 @@ module resampler (
 
     always_comb begin
         for (int k = 0; k < LANES; k++) begin
-            horizontal_inner[k] = $signed({1'b0, column_inner_first})  * column_value[k+1]
-                                + $signed({1'b0, column_inner_second}) * column_value[k+2];
-            horizontal_outer[k] = $signed({1'b0, column_outer_first})  * column_value[k]
-                                + $signed({1'b0, column_outer_second}) * column_value[k+3];
+            horizontal_inner[k] = $signed({1'b0, column_inner_first[k]})  * column_value[k+1]
+                                + $signed({1'b0, column_inner_second[k]}) * column_value[k+2];
+            horizontal_outer[k] = $signed({1'b0, column_outer_first[k]})  * column_value[k]
+                                + $signed({1'b0, column_outer_second[k]}) * column_value[k+3];
         end
     end
 
