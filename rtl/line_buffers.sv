@@ -135,14 +135,25 @@ module line_buffers (
     // ------------------------------------------------------------------------
     logic unit_clock;
     logic unit_enable;
+    logic reset_hold;
     logic line_started;
     logic tail_pending;
     logic stage_valid;
 
-    // The gate stays open in reset. A reset that is low from time zero has
-    // no falling edge in two-state simulation and would otherwise never
-    // reach these flops.
-    assign unit_enable = !reset_n | word_valid | swath_open | line_started | tail_pending
+    // The gate is held open in reset by a local flop, not by reset_n, whose
+    // buffer tree is too late for a gate at the root of the clock tree. The
+    // flops behind it clear asynchronously. The open gate only serves a
+    // reset that is low from time zero in two-state simulation, which has no
+    // falling edge to clear them.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reset_hold <= 1'b1;
+        end else begin
+            reset_hold <= 1'b0;
+        end
+    end
+
+    assign unit_enable = reset_hold | word_valid | swath_open | line_started | tail_pending
                        | stage_valid | step_valid;
 
     clock_gate unit_gate (
