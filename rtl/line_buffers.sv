@@ -418,7 +418,10 @@ module line_buffers (
     // ------------------------------------------------------------------------
 
     // The first and last flags are kept once per row, column group and
-    // lane, because together they select 1008 bits
+    // lane, because together they select 1008 bits. The row sources are
+    // kept once per row and lane for the same reason, and already hold the
+    // fetch qualifier, so that the read data meets one AND-OR level on its
+    // way from the SRAM channels to the window.
     logic [27:0] stage_first_left;
     logic [27:0] stage_first_middle;
     logic [27:0] stage_last;
@@ -426,11 +429,15 @@ module line_buffers (
     logic [13:0] stage_row;
     logic        stage_corr_valid;
     logic        stage_res_valid;
-    logic        stage_fetch;
-    logic        stage_test_fetch;
-    logic [7:0]  stage_source [7];
-    logic [3:0]  stage_corr_source;
-    logic [3:0]  stage_res_source;
+    logic        reference_fetch;
+    logic        test_fetch;
+    logic [7:0]  stage_source      [7][4];
+    logic [3:0]  stage_corr_source [4];
+    logic [3:0]  stage_res_source  [4];
+
+    // Word j+1 was read only if it is kept, word j of the test rows likewise
+    assign reference_fetch = here_needed & !tail_pending;
+    assign test_fetch      = issue_needed;
 
     // Only stage_valid qualifies the rest, which loads in every cycle. Line
     // state changes at the edge that ends a line start, so a step issued in
@@ -445,12 +452,12 @@ module line_buffers (
             stage_row          <= 14'd0;
             stage_corr_valid   <= 1'b0;
             stage_res_valid    <= 1'b0;
-            stage_fetch        <= 1'b0;
-            stage_test_fetch   <= 1'b0;
-            stage_corr_source  <= 4'd0;
-            stage_res_source   <= 4'd0;
-            for (int r = 0; r < 7; r++) begin
-                stage_source[r] <= 8'd0;
+            for (int k = 0; k < 4; k++) begin
+                stage_corr_source[k] <= 4'd0;
+                stage_res_source[k]  <= 4'd0;
+                for (int r = 0; r < 7; r++) begin
+                    stage_source[r][k] <= 8'd0;
+                end
             end
         end else begin
             stage_valid        <= issue;
@@ -462,43 +469,37 @@ module line_buffers (
             stage_corr_valid   <= corr_row_valid(line_above, line_drain);
             stage_res_valid    <= res_row_valid(line_above);
 
-            // Word j+1 was read only if it is kept, word j of the test rows likewise
-            stage_fetch      <= here_needed & !tail_pending;
-            stage_test_fetch <= issue_needed;
-
-            for (int r = 0; r < 7; r++) begin
-                stage_source[r] <= row_source(r, line_slot, line_above, line_drain);
+            for (int k = 0; k < 4; k++) begin
+                for (int r = 0; r < 7; r++) begin
+                    stage_source[r][k] <= row_source(r, line_slot, line_above, line_drain) & {8{reference_fetch}};
+                end
+                stage_corr_source[k] <= {4{corr_row_valid(line_above, line_drain) & test_fetch}}
+                                      & corr_slot(line_test_slot);
+                stage_res_source[k]  <= {4{res_row_valid(line_above) & test_fetch}}
+                                      & res_slot(line_test_slot);
             end
-            stage_corr_source <= {4{corr_row_valid(line_above, line_drain)}} & corr_slot(line_test_slot);
-            stage_res_source  <= {4{res_row_valid(line_above)}} & res_slot(line_test_slot);
         end
     end
 
     // ------------------------------------------------------------------------
     // Window next
     // ------------------------------------------------------------------------
-    logic [7:0]       fetch_source [7];
-    logic [3:0]       corr_fetch_source;
-    logic [3:0]       res_fetch_source;
     logic [WIDTH-1:0] new_word [7];
     logic [1007:0]    window_next;
     logic [WIDTH-1:0] corr_next;
     logic [WIDTH-1:0] res_next;
 
-    // Words that were not read come out as zero
+    // Words that were not read come out as zero. The last step reads
+    // nothing, so its edge column joins the same AND-OR.
     always_comb begin
         for (int r = 0; r < 7; r++) begin
-            fetch_source[r] = stage_source[r] & {8{stage_fetch}};
-        end
-        corr_fetch_source = stage_corr_source & {4{stage_test_fetch}};
-        res_fetch_source  = stage_res_source & {4{stage_test_fetch}};
-    end
-
-    always_comb begin
-        for (int r = 0; r < 7; r++) begin
-            new_word[r] = {WIDTH{fetch_source[r][7]}} & live_reference;
-            for (int k = 0; k < 7; k++) begin
-                new_word[r] = new_word[r] | ({WIDTH{fetch_source[r][k]}} & reference_data[k]);
+            for (int k = 0; k < 4; k++) begin
+                new_word[r][k * 12 +: 12] = ({12{stage_source[r][k][7]}} & live_reference[k * 12 +: 12])
+                                          | ({12{stage_last[r * 4 + k]}} & window[r * 144 + 132 +: 12]);
+                for (int m = 0; m < 7; m++) begin
+                    new_word[r][k * 12 +: 12] = new_word[r][k * 12 +: 12]
+                                              | ({12{stage_source[r][k][m]}} & reference_data[m][k * 12 +: 12]);
+                end
             end
         end
     end
@@ -519,11 +520,7 @@ module line_buffers (
                     window_next[r * 144 + 48 + k * 12 +: 12] = window[r * 144 + 96 + k * 12 +: 12];
                 end
 
-                if (stage_last[r * 4 + k]) begin
-                    window_next[r * 144 + 96 + k * 12 +: 12] = window[r * 144 + 132 +: 12];
-                end else begin
-                    window_next[r * 144 + 96 + k * 12 +: 12] = new_word[r][k * 12 +: 12];
-                end
+                window_next[r * 144 + 96 + k * 12 +: 12] = new_word[r][k * 12 +: 12];
             end
         end
     end
@@ -532,8 +529,12 @@ module line_buffers (
         corr_next = {WIDTH{1'b0}};
         res_next  = {WIDTH{1'b0}};
         for (int k = 0; k < 4; k++) begin
-            corr_next = corr_next | ({WIDTH{corr_fetch_source[k]}} & test_data[k]);
-            res_next  = res_next | ({WIDTH{res_fetch_source[k]}} & test_data[k]);
+            for (int m = 0; m < 4; m++) begin
+                corr_next[k * 12 +: 12] = corr_next[k * 12 +: 12]
+                                        | ({12{stage_corr_source[k][m]}} & test_data[m][k * 12 +: 12]);
+                res_next[k * 12 +: 12]  = res_next[k * 12 +: 12]
+                                        | ({12{stage_res_source[k][m]}} & test_data[m][k * 12 +: 12]);
+            end
         end
     end
 
