@@ -116,8 +116,11 @@ module correlator (
     // ========================================================================
     // Window rows 4 to 6 are reference rows yc-1 to yc+1, and window columns
     // 2 to 9 cover every dx for the four lanes.
+    // The squares take their own copy of the reference pixels, so that the
+    // pair adders and the square arrays do not share one wide fan-out.
     logic [LANES-1:0][11:0]              test_pixel;
     logic [ROWS-1:0][COLUMNS-1:0][11:0]  reference_pixel;
+    logic [ROWS-1:0][COLUMNS-1:0][11:0]  square_pixel;
 
     always_ff @(posedge clk) begin
         if (work) begin
@@ -127,6 +130,7 @@ module correlator (
             for (int row = 0; row < ROWS; row++) begin
                 for (int column = 0; column < COLUMNS; column++) begin
                     reference_pixel[row][column] <= window[((4 + row) * 12 + 2 + column) * 12 +: 12];
+                    square_pixel[row][column]    <= window[((4 + row) * 12 + 2 + column) * 12 +: 12];
                 end
             end
         end
@@ -155,8 +159,8 @@ module correlator (
     always_comb begin
         for (int row = 0; row < ROWS; row++) begin
             for (int side = 0; side < 2; side++) begin
-                outer_select[row][side] = stage_first[1] ? reference_pixel[row][side]
-                                                         : reference_pixel[row][6 + side];
+                outer_select[row][side] = stage_first[1] ? square_pixel[row][side]
+                                                         : square_pixel[row][6 + side];
             end
         end
     end
@@ -178,9 +182,9 @@ module correlator (
 
             for (int row = 0; row < ROWS; row++) begin
                 for (int column = 0; column < 4; column++) begin
-                    middle_pixel[row][column]  <= reference_pixel[row][2 + column];
-                    middle_square[row][column] <= reference_pixel[row][2 + column]
-                                                * reference_pixel[row][2 + column];
+                    middle_pixel[row][column]  <= square_pixel[row][2 + column];
+                    middle_square[row][column] <= square_pixel[row][2 + column]
+                                                * square_pixel[row][2 + column];
                 end
             end
 
