@@ -8,9 +8,9 @@ SIGNOFF_CI_OUT := build/signoff/ci
 
 ci: ci-function ci-units ci-model ci-flow
 
-# Sign-off checks of function: lock, design, bench and mutants
+# Sign-off checks of function, with coverage from the RTL freeze on
 ci-function:
-	signoff run signoff/d2d.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/d2d.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_CI_OUT)
 
 ci-units:
 	bash tests/run_units.sh
