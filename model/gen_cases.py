@@ -10,8 +10,9 @@ from pathlib import Path
 
 import numpy as np
 
-from correlator import LINE_PIXELS, LINE_WORDS
+from correlator import LINE_PIXELS, LINE_WORDS, band_sums
 from d2d_model import FLAG_EXACT, FLAG_LATENCY, FLAG_SUBSEQUENCE, FLAG_THROUGHPUT, admissible, run
+from fitter import fit
 from packer import MERGED, deliver, unpack
 from protocol import (CARE_MASK, CONFIG_IN_SWATH, EARLY_START, LINE_FORMAT, RECORD_CAP, REF_LINE_START,
                       REF_SWATH_END, REF_SWATH_START, REF_VALID, SEGMENT_LIMITS, STREAM_MISMATCH,
@@ -168,22 +169,50 @@ def case_partial():
 def case_zero_limits():
     config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 0, 0)) for segment in range(4)]
     stimulus = start(config)
+
+    # Six rows abandoned at row 6, so that the rows of the next swath sit
+    # six places further round the line buffers' rotation
+    lead = Scene(7, 304)
+    lead.paint(Texture(305), noise=3.0)
+    lead.ref[:] = lead.test
+    cycles = SwathCycles(lead.test, lead.ref)
+    cycles.clear_bits(6, 0, TEST_LINE_START | REF_LINE_START)
+    cycles.truncate(6, 0, extra=1)
+    stimulus.swath(cycles)
+    stimulus.idle(SWATH_GAP)
+
     shifts = [[(-2.3, -1.2), (1.7, 0.4), (-0.6, 1.3), (2.2, -0.8)],
               [(-2.1, -1.4), (1.9, 0.2), (-0.9, 1.1), (2.45, -0.6)],
               [(-1.8, -1.5), (2.1, 0.5), (-1.2, 0.9), (2.3, -0.3)]]
     scene = textured_scene(48, 303, shifts, defects=80)
+
+    # Segment 2 is resampled 1.5 rows down in band 2, so its drain rows read
+    # the repeated last row with the largest bottom tap. The test there is
+    # the resampled reference itself, so that a change of one count in any
+    # of those pixels gives a record.
+    offsets = [fit(band_sums(scene.test, scene.ref, segment, 1, 47)) for segment in range(4)]
+    offsets = [(result.ox, result.oy) for result in offsets]
+    for row in range(45, 48):
+        scene.test[row, 512:768] = resample_row(scene.ref, row, offsets, 47)[512:768]
     stimulus.swath(SwathCycles(scene.test, scene.ref))
     stimulus.idle(64)
 
     def check(result):
+        ends = end_records(result.exact)
+        require([(end["flags"], end["rows"]) for end in ends] == [(LINE_FORMAT, 6), (0, 48)],
+                f"end-of-swath records {ends}")
+        records = [unpack(record) for record in result.exact if not record >> 63 and record >> 62 & 1 == 0]
         words = 48 * LINE_WORDS
-        records = defect_count(result.exact)
-        require(records > 0.9 * words, f"only {records} records of {words} words")
-        offsets = result.stream.swaths[0].trace["offsets"]
+        require(len(records) > 0.9 * words, f"only {len(records)} records of {words} words")
+        swath = result.stream.swaths[1]
+        offsets = swath.trace["offsets"]
         integers_x = {ox >> 5 for band in (1, 2) for ox, _ in offsets[band]}
         integers_y = {oy >> 5 for band in (1, 2) for _, oy in offsets[band]}
         require({-3, 2} <= integers_x, f"integer offsets across {integers_x}")
         require({-2, 1} <= integers_y, f"integer offsets down {integers_y}")
+        require(offsets[2][2][1] == 48, f"segment 2 band 2 offset {offsets[2][2]}")
+        exact = [record for record in records if record["row"] >= 45 and 128 <= record["word"] < 192]
+        require(not exact, f"{len(exact)} records in the resampled rows of segment 2")
     return Case(stimulus, FLAG_EXACT | FLAG_LATENCY, [check])
 
 
