@@ -1,0 +1,43 @@
+# ============================================================================
+# views.tcl  Timing view of the macro at one corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+
+set top      $::env(DESIGN_TOP)
+set view_dir $::env(VIEW_DIR)
+set corner   $::env(VIEW_CORNER)
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# One corner
+# ----------------------------------------------------------------------------
+# Only this corner's libraries are loaded. With several corners in one
+# session every view took the slow clock-to-output, which hides hold misses
+# at the chip.
+set sram_corner [dict get {
+    slow_1p08V_125C  slow_1p08V_125C
+    typ_1p20V_25C    typ_1p20V_25C
+    fast_1p32V_m40C  fast_1p32V_m55C
+} $corner]
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+read_liberty $sram_lib_dir/${sram_master}_$sram_corner.lib
+
+read_db $::env(VIEW_DB)
+read_spef $view_dir/${top}_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Constraints without driving cells
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+read_sdc $::env(VIEW_SDC)
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
