@@ -109,11 +109,12 @@ if {$timing_mode in {func flow}} {
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# The layout gives the scan ports the stream budgets at the functional
-# clock, which keeps the scan_en tree short enough for shift without a
-# second layout mode.
+# The layout times the scan ports at the functional clock, which keeps the
+# scan_en tree short enough for shift without a second layout mode. Its
+# input budget is smaller than the streams' because scan_en reaches every
+# flop, and shift itself allows 30 ns.
 if {$timing_mode in {shift flow}} {
-    set scan_input_budget  [dict get {flow 2.8 shift 10.0} $timing_mode]
+    set scan_input_budget  [dict get {flow 1.0 shift 10.0} $timing_mode]
     set scan_output_budget [dict get {flow 3.1 shift 10.0} $timing_mode]
     set_input_delay  {*}$outside -max $scan_input_budget  $scan_inputs
     set_input_delay  {*}$outside -min 0.0                 $scan_inputs
@@ -135,7 +136,9 @@ if {$reset_bounded} {
     # rst_n is asynchronous to clk. Its release is retimed by the two-flop
     # reset synchronizer (and passed straight through only in scan mode), so
     # the pin keeps a bound on its wire and buffer delay instead of a cycle.
-    set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+    # The synchronizer stands in the middle of the reset loads, about 2 mm
+    # from the pin, and the bound counts from the mean clock arrival.
+    set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 
     # The assertion edge of rst_n has no hold relation to clk, for the same
     # reason, so its hold and removal checks are cut.

@@ -102,6 +102,44 @@ proc plan_sram_clock {} {
     set_clock_latency [expr {-$::sram_clock_advance}] [get_pins */A_CLK]
 }
 
+# Parasitics of the routed wires, for both corners
+proc read_extraction {} {
+    set spef $::report_dir/$::stage.spef
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    dict for {corner libs} $::corner_libs {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Tracks of overflow in a congestion report; the router writes none when
+# the route fits
+proc route_overflow {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set total 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr total $tracks
+        }
+    }
+    close $file
+    return $total
+}
+
+# Markers in the detailed router's violation report
+proc route_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 proc write_timing_reports {} {
     report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} \
         > $::report_dir/$::stage.setup.rpt

@@ -3,6 +3,7 @@
 # congestion_map.py  Overflow map of a global route as PNG
 # ============================================================================
 
+import os
 import re
 import struct
 import sys
@@ -30,6 +31,8 @@ def read_overflow(path):
     """Gcell boxes with the tracks by which each overflows."""
     cells = []
     overflow = 0
+    if not os.path.exists(path):
+        return cells
     for line in open(path):
         found = re.search(r"congestion:(\d+)", line)
         if found:

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl  Trial global route with the congestion map
+# global_route.tcl  Global route with timing repair on its parasitics
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -10,13 +10,50 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A trial: the route is kept with its overflow, which the map shows
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# The route is kept with any overflow left, so that the map shows it; the
+# detailed route refuses a database that still has some.
+set congestion_report $report_dir/global_route.congestion.rpt
+file delete $congestion_report
 global_route -allow_congestion \
     -congestion_iterations $route_iterations \
-    -congestion_report_file $report_dir/global_route.congestion.rpt
+    -congestion_report_file $congestion_report
+set first_overflow [route_overflow $congestion_report]
 
 estimate_parasitics -global_routing
-write_figures
+puts [format "global route: before repair setup %.3f ns, hold %.3f ns" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+if {[file exists $congestion_report]} {
+    file rename -force $congestion_report $report_dir/global_route.first.rpt
+}
+global_route -start_incremental
+repair_design -max_utilization [expr {100 * $utilization_max}]
+repair_timing -setup -setup_margin $route_setup_margin \
+    -max_utilization [expr {100 * $utilization_max}]
+detailed_placement
+global_route -end_incremental
+
+# Hold is repaired on the routes that setup repair left. Repaired before
+# that reroute, SRAM inputs went from 0.1 to -0.16 ns of hold slack after
+# it, because each SRAM clock runs on one long wire.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin \
+    -max_utilization [expr {100 * $utilization_max}]
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+write_figures [dict create \
+    first_overflow_tracks $first_overflow \
+    overflow_tracks       [route_overflow $congestion_report]]
 write_timing_reports
 
 write_db $::env(OUTPUT_DB)

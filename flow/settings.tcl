@@ -49,7 +49,7 @@ set logic_height_min    200.0
 set reference_pattern   {*reference*}
 set test_pattern        {*test*}
 set channel_height      100.0
-set test_stack_margin   60.0
+set test_stack_margin   90.0
 set macro_halo_x        10.0
 set macro_halo_y        4.0
 set channel_density     50
@@ -104,13 +104,14 @@ set placement_density   0.70
 set placement_seed      1
 set utilization_max     0.85
 set port_buffer         sg13g2_buf_2
+set reset_fanout_min    100
 
 # Global-route capacity kept back, read by placement and routing alike
 set layer_adjustment {
-    Metal2 0.65
-    Metal3 0.50
-    Metal4 0.15
-    Metal5 0.15
+    Metal2 0.20
+    Metal3 0.20
+    Metal4 0.05
+    Metal5 0.10
 }
 
 # ----------------------------------------------------------------------------
@@ -137,3 +138,20 @@ set sram_buffer_delay   0.25
 # Global route
 # ----------------------------------------------------------------------------
 set route_iterations    100
+set route_setup_margin  0.05
+set overflow_allowed    0
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules    $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_rounds          2
+set eco_setup_margin    0.0
+set eco_hold_margin     0.02
