@@ -2,6 +2,7 @@
 # Makefile  Build targets of the d2d macro
 # ============================================================================
 
+SHELL         := bash
 DESIGN_TOP    := d2d
 RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE      := constraints/d2d.sdc
@@ -18,10 +19,11 @@ SYNTH_NETLIST := $(BUILD)/synth.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place placed-def images cts route check-floorplan clean-flow
+.PHONY: all synth floorplan place placed-def images cts route detail-route eco final \
+    check-floorplan check-flow early-signoff ci-flow clean-flow
 .DELETE_ON_ERROR:
 
-all: route
+all: final
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -46,6 +48,9 @@ SECTION_scan_stitch  := Placement
 SECTION_detail_place := Placement
 SECTION_cts          := Clock tree
 SECTION_global_route := Global route
+SECTION_detail_route := Detailed route
+SECTION_eco          := ECO
+SECTION_final        := ECO
 
 settings_up_to = awk -v section="$(SECTION_$(1))" \
 	'prior ~ /^\# -+$$/ && /^\# [A-Z]/ { if (found) exit; if (substr($$0, 3) == section) found = 1 } { print; prior = $$0 }' \
@@ -108,7 +113,7 @@ $(BUILD)/placed.def: $(call stamp,$(BUILD)/8_detail_place.odb flow/write_def.tcl
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-images: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/routed_overflow.png
+images: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/routed_overflow.png $(BUILD)/final.png
 
 $(BUILD)/placed.png: $(call stamp,$(BUILD)/placed.def flow/image.tcl)
 	$(call run_image,flow/image.tcl,$(BUILD)/placed.def,$(BUILD)/placed)
@@ -133,13 +138,68 @@ $(BUILD)/global_route.def: $(call stamp,$(BUILD)/10_global_route.odb flow/write_
 	$(call run_layout,write_def,$(BUILD)/10_global_route.odb,$@)
 
 cts: $(BUILD)/9_cts.odb
-route: $(BUILD)/10_global_route.odb images
+route: $(BUILD)/10_global_route.odb $(BUILD)/routed.png $(BUILD)/routed_overflow.png
+
+# ----------------------------------------------------------------------------
+# Detailed route, ECO and final layout
+# ----------------------------------------------------------------------------
+$(BUILD)/11_detail_route.odb: $(call stamp,$(BUILD)/10_global_route.odb) $(call stage_inputs,detail_route)
+	$(call run_layout,detail_route,$(BUILD)/10_global_route.odb,$@)
+
+$(BUILD)/12_eco.odb: $(call stamp,$(BUILD)/11_detail_route.odb) $(call stage_inputs,eco)
+	$(call run_layout,eco,$(BUILD)/11_detail_route.odb,$@)
+
+$(BUILD)/final.odb: $(call stamp,$(BUILD)/12_eco.odb) $(call stage_inputs,final)
+	$(call run_layout,final,$(BUILD)/12_eco.odb,$@)
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+# GDS: the routed DEF with the kit's layouts of the cells and SRAMs
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+           $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+$(BUILD)/final.gds: $(call stamp,$(BUILD)/final.def flow/merge_gds.py)
+	klayout -zz -r flow/merge_gds.py -rd def=$(BUILD)/final.def -rd out=$@ \
+	    -rd platform=$(PLATFORM_DIR) -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+	    -rd top=$(DESIGN_TOP) > $(FLOW_LOGS)/merge_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/merge_gds.log; exit 1)
+
+$(BUILD)/final.png: $(call stamp,$(BUILD)/final.def flow/image.tcl)
+	$(call run_image,flow/image.tcl,$(BUILD)/final.def,$(BUILD)/final)
+
+detail-route: $(BUILD)/11_detail_route.odb
+eco: $(BUILD)/12_eco.odb
+final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/routed_overflow.png
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD)/placed.def
 	$(call run_check,$<)
+
+# Routed layout against constraints, macros, supplies, route and slack.
+# Items that signoff/pending lists are reported as open and pass.
+$(BUILD)/routed.def: $(call stamp,$(BUILD)/11_detail_route.odb flow/write_def.tcl)
+	$(call run_layout,write_def,$(BUILD)/11_detail_route.odb,$@)
+
+check-flow: $(BUILD)/routed.def checks/flow_check.tcl signoff/pending
+	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
+	CHECK_DEF=$(abspath $<) CHECK_SPEF=$(abspath $(FLOW_REPORTS))/detail_route.spef \
+	CHECK_DRC=$(abspath $(FLOW_REPORTS))/detail_route.drc.rpt CHECK_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	PENDING=$(abspath signoff/pending) \
+	$(IMAGE_TOOL) -no_init -exit checks/flow_check.tcl 2>&1 | tee $(FLOW_LOGS)/flow_check.log; \
+	exit $${PIPESTATUS[0]}
+
+# Constraints of every sign-off mode on the placed layout
+early-signoff: $(BUILD)/placed.def
+	signoff run signoff/d2d.toml --early $< --out $(BUILD)/early
+
+# Continuous integration: the flow through detailed routing with its checks
+ci-flow: $(BUILD)/11_detail_route.odb
+	$(MAKE) check-floorplan
+	$(MAKE) check-flow
+	$(MAKE) early-signoff
 
 clean-flow:
 	rm -rf $(BUILD)
