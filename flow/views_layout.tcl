@@ -13,9 +13,9 @@ read_db $::env(VIEW_DB)
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# Signal pins on Metal2 and Metal3, supply pins on the TopMetal1 straps.
-# Every routing layer in use is blocked over the whole die, so the chip
-# routes nothing across the macro below TopMetal2.
+# Every layer in use, TopMetal1 included, is blocked over the whole die,
+# because the chip crosses the macro on TopMetal2 only. The supply pins are
+# the TopMetal1 straps, which the chip joins from TopMetal2.
 write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
 
 # ----------------------------------------------------------------------------
