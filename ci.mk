@@ -4,9 +4,9 @@
 
 SIGNOFF_CI_OUT := build/signoff/ci
 
-.PHONY: ci ci-function ci-units ci-model
+.PHONY: ci ci-function ci-units ci-model ci-equiv
 
-ci: ci-function ci-units ci-model ci-flow
+ci: ci-function ci-units ci-model ci-flow ci-equiv
 
 # Sign-off checks of function, with coverage from the RTL freeze on
 ci-function:
@@ -17,3 +17,7 @@ ci-units:
 
 ci-model:
 	python3 -m pytest -q tests/model
+
+# Equivalence of the last netlist of the integration flow with the RTL
+ci-equiv: ci-flow
+	$(MAKE) equiv EQUIV_NETLIST=build/views/stage/11_detail_route.v
