@@ -16,6 +16,49 @@ set hold_before  [worst_slack -min -corner fast]
 puts [format "eco: before repair setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
 # ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# A register that misses setup on its logic alone, while its own outputs
+# and its hold have room, takes its clock through one buffer more. The
+# worst of these lie in the resampler's products, whose clock comes about
+# 0.25 ns earlier than that of the select registers that start them.
+proc delay_late_clocks {} {
+    set delayed {}
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max 0.0]
+    foreach path_end $paths {
+        set end_name [get_full_name [$path_end pin]]
+        if {![regsub {/D$} $end_name {} register]} continue
+        set output_slack [get_property [get_pins $register/Q] slack_max]
+        set hold_slack [get_property [get_pins $end_name] slack_min]
+        if {$output_slack < $::skew_room || $hold_slack < $::skew_room} continue
+        set index [llength $delayed]
+        insert_buffer -buffer_cell $::skew_buffer -load_pins [list $register/CLK] \
+            -buffer_name skew_buffer_$index -net_name skew_clock_$index
+        lappend delayed $register
+    }
+    return $delayed
+}
+
+set delayed {}
+if {[worst_slack -max -corner slow] < $eco_setup_margin} {
+    remove_fillers
+    global_route -start_incremental
+    set delayed [delay_late_clocks]
+    detailed_placement
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $routing_layer_min \
+        -top_routing_layer $routing_layer_max \
+        -output_drc $report_dir/eco.drc.rpt
+    filler_placement $fill_cells
+    global_connect
+    read_extraction
+    puts [format "eco: %d registers clocked later, setup %.3f ns, hold %.3f ns" [llength $delayed] \
+        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Only a database that misses gets new cells, so that a clean route is
@@ -57,6 +100,7 @@ if {$rounds > 0} {
 }
 write_figures [dict create \
     eco_rounds       $rounds \
+    delayed_clocks   [llength $delayed] \
     setup_before_ns  [format %.3f $setup_before] \
     hold_before_ns   [format %.3f $hold_before] \
     route_violations $violations \

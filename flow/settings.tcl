@@ -160,3 +160,5 @@ set extraction_rules    $platform_dir/rcx_patterns.rules
 set eco_rounds          2
 set eco_setup_margin    0.0
 set eco_hold_margin     0.02
+set skew_buffer         sg13g2_buf_2
+set skew_room           0.25
