@@ -1,5 +1,5 @@
 # ============================================================================
-# ci.mk  Continuous integration targets
+# ci.mk  Continuous integration and sign-off targets
 # ============================================================================
 
 SIGNOFF_CI_OUT := build/signoff/ci
@@ -21,3 +21,16 @@ ci-model:
 # Equivalence of the last netlist of the integration flow with the RTL
 ci-equiv: ci-flow
 	$(MAKE) equiv EQUIV_NETLIST=build/views/stage/11_detail_route.v
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run on the final layout, then the project's own checks
+# on the same database. Run it from a clean checkout; it takes hours.
+SIGNOFF_OUT := build/signoff/d2d
+
+.PHONY: signoff
+
+signoff: final views
+	signoff run signoff/d2d.toml -j 8 --out $(SIGNOFF_OUT)
+	$(MAKE) checks CHECK_DB=$(BUILD)/final.odb
