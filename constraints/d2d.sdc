@@ -137,8 +137,11 @@ if {$reset_bounded} {
     # reset synchronizer (and passed straight through only in scan mode), so
     # the pin keeps a bound on its wire and buffer delay instead of a cycle.
     # The synchronizer stands in the middle of the reset loads, about 2 mm
-    # from the pin, and the bound counts from the mean clock arrival.
-    set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
+    # from the pin, and the bound counts from the mean clock arrival. In
+    # shift the pin drives every reset pin through the bypass, and it is
+    # held high while the chains shift, so that bound is half the period.
+    set reset_bound [dict get {func 6.0 flow 6.0 shift 20.0} $timing_mode]
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 
     # The assertion edge of rst_n has no hold relation to clk, for the same
     # reason, so its hold and removal checks are cut.
