@@ -180,13 +180,10 @@ check-floorplan: $(BUILD)/placed.def
 
 # Routed layout against constraints, macros, supplies, route and slack.
 # Items that signoff/pending lists are reported as open and pass.
-$(BUILD)/routed.def: $(call stamp,$(BUILD)/11_detail_route.odb flow/write_def.tcl)
-	$(call run_layout,write_def,$(BUILD)/11_detail_route.odb,$@)
-
-check-flow: $(BUILD)/routed.def checks/flow_check.tcl signoff/pending
+check-flow: $(BUILD)/final.def checks/flow_check.tcl signoff/pending
 	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
-	CHECK_DEF=$(abspath $<) CHECK_SPEF=$(abspath $(FLOW_REPORTS))/detail_route.spef \
-	CHECK_DRC=$(abspath $(FLOW_REPORTS))/detail_route.drc.rpt CHECK_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	CHECK_DEF=$(abspath $<) CHECK_SPEF=$(abspath $(FLOW_REPORTS))/eco.spef \
+	CHECK_DRC=$(abspath $(FLOW_REPORTS))/eco.drc.rpt CHECK_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	PENDING=$(abspath signoff/pending) \
 	$(IMAGE_TOOL) -no_init -exit checks/flow_check.tcl 2>&1 | tee $(FLOW_LOGS)/flow_check.log; \
 	exit $${PIPESTATUS[0]}
@@ -195,11 +192,14 @@ check-flow: $(BUILD)/routed.def checks/flow_check.tcl signoff/pending
 early-signoff: $(BUILD)/placed.def
 	signoff run signoff/d2d.toml --early $< --out $(BUILD)/early
 
-# Continuous integration: the flow through detailed routing with its checks
-ci-flow: $(BUILD)/11_detail_route.odb
-	$(MAKE) check-floorplan
-	$(MAKE) check-flow
-	$(MAKE) early-signoff
+# Continuous integration: the flow through detailed routing and its ECO,
+# then every check, failing at the end if any failed
+ci-flow: $(BUILD)/final.def
+	status=0; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-flow || status=1; \
+	$(MAKE) early-signoff || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

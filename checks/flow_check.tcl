@@ -85,8 +85,9 @@ if {[file exists $::env(CHECK_SPEF)]} {
 # Constraints
 # ----------------------------------------------------------------------------
 set unmatched [regexp -all -line {not found} $sdc_messages]
-result [expr {$unmatched == 0}] constraints \
-    "$unmatched names in the constraints match nothing" {flow_constraints}
+set sdc_errors [regexp -all -line {ERROR} $sdc_messages]
+result [expr {$unmatched == 0 && $sdc_errors == 0}] constraints \
+    "$unmatched names in the constraints match nothing, $sdc_errors errors" {flow_constraints}
 
 # The scan inputs of the chain heads are left out: the functional mode
 # cuts scan_in on purpose, and sign-off times it in the shift mode.
@@ -205,7 +206,8 @@ set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 foreach {kind delay corner} {setup max slow hold min fast} {
     set slack [worst_slack -$delay -corner $corner]
     set key "d2d:slack:$kind/func/[dict get $corner_names $corner]"
-    result [expr {$slack >= 0.0}] "$kind slack" \
+    # No timed path at all reads as a huge slack
+    result [expr {$slack >= 0.0 && $slack < 1e6}] "$kind slack" \
         [format "%.3f ns at the %s corner" $slack $corner] [list $key]
 }
 

@@ -16,23 +16,29 @@ set hold_before  [worst_slack -min -corner fast]
 puts [format "eco: before repair setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
 # ----------------------------------------------------------------------------
-# Useful skew
+# Useful skew and load margins
 # ----------------------------------------------------------------------------
+# Sign-off extracts the slow corner with the maximum RC, about 11% over the
+# rules read here, and read 0.18 ns less setup slack than this stage and
+# one load 1.5% over its limit. The stage therefore aims at a setup margin
+# and keeps a margin on loads and slews.
+#
 # A register that misses setup on its logic alone, while its own outputs
-# and its hold have room, takes its clock through one buffer more. The
-# worst of these lie in the resampler's products, whose clock comes about
-# 0.25 ns earlier than that of the select registers that start them.
+# and its hold have room, takes its clock through one buffer more in each
+# pass. The worst of these lie in the resampler's products, whose clock
+# comes about 0.25 ns earlier than that of the select registers that start
+# them.
 proc delay_late_clocks {} {
     set delayed {}
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-        -endpoint_path_count 1 -slack_max 0.0]
+        -endpoint_path_count 1 -slack_max $::eco_setup_margin]
     foreach path_end $paths {
         set end_name [get_full_name [$path_end pin]]
         if {![regsub {/D$} $end_name {} register]} continue
         set output_slack [get_property [get_pins $register/Q] slack_max]
         set hold_slack [get_property [get_pins $end_name] slack_min]
         if {$output_slack < $::skew_room || $hold_slack < $::skew_room} continue
-        set index [llength $delayed]
+        set index [incr ::skew_buffers]
         insert_buffer -buffer_cell $::skew_buffer -load_pins [list $register/CLK] \
             -buffer_name skew_buffer_$index -net_name skew_clock_$index
         lappend delayed $register
@@ -40,23 +46,25 @@ proc delay_late_clocks {} {
     return $delayed
 }
 
-set delayed {}
-if {[worst_slack -max -corner slow] < $eco_setup_margin} {
-    remove_fillers
-    global_route -start_incremental
-    set delayed [delay_late_clocks]
-    detailed_placement
-    global_route -end_incremental
-    detailed_route \
-        -bottom_routing_layer $routing_layer_min \
-        -top_routing_layer $routing_layer_max \
-        -output_drc $report_dir/eco.drc.rpt
-    filler_placement $fill_cells
-    global_connect
-    read_extraction
-    puts [format "eco: %d registers clocked later, setup %.3f ns, hold %.3f ns" [llength $delayed] \
-        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+set skew_buffers 0
+remove_fillers
+global_route -start_incremental
+for {set pass 0} {$pass < $skew_passes} {incr pass} {
+    delay_late_clocks
 }
+repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin \
+    -max_utilization [expr {100 * $utilization_max}]
+detailed_placement
+global_route -end_incremental
+detailed_route \
+    -bottom_routing_layer $routing_layer_min \
+    -top_routing_layer $routing_layer_max \
+    -output_drc $report_dir/eco.drc.rpt
+filler_placement $fill_cells
+global_connect
+read_extraction
+puts [format "eco: %d clock buffers added, setup %.3f ns, hold %.3f ns" $skew_buffers \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -92,15 +100,10 @@ while {$rounds < $eco_rounds
 }
 
 set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.rpt]
-set violations 0
-if {$rounds > 0} {
-    set violations [route_violations $report_dir/eco.drc.rpt]
-} elseif {[file exists $report_dir/detail_route.drc.rpt]} {
-    set violations [route_violations $report_dir/detail_route.drc.rpt]
-}
+set violations [route_violations $report_dir/eco.drc.rpt]
 write_figures [dict create \
     eco_rounds       $rounds \
-    delayed_clocks   [llength $delayed] \
+    clock_buffers    $skew_buffers \
     setup_before_ns  [format %.3f $setup_before] \
     hold_before_ns   [format %.3f $hold_before] \
     route_violations $violations \
