@@ -7,7 +7,7 @@
 # re-extract in rounds, with bad rounds taken back.
 proc routed_repair {setup_margin hold_margin drc_report} {
     remove_fillers
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
         -extract_args [list -ext_model_file $::extraction_rules] \
         -route_args [list -bottom_routing_layer $::routing_layer_min \
                           -top_routing_layer $::routing_layer_max]
