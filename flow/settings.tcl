@@ -158,7 +158,7 @@ set extraction_rules    $platform_dir/rcx_patterns.rules
 # ECO
 # ----------------------------------------------------------------------------
 set eco_rounds          1
-set eco_setup_margin    0.2
+set eco_setup_margin    0.35
 set eco_hold_margin     0.02
 set eco_load_margin     10
 set skew_buffer         sg13g2_buf_2
