@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is one run of the layout flow, in the order they were made. Setup
-figures are at the slow corner, hold at the fast corner. Overflow counts the
-tracks by which gcell edges exceed the capacity left after the layer
-adjustments of the trial global route. No run has reached detailed routing,
-so no router DRC count exists yet (n/r). Area is the standard cell area at
-the last stage reached.
+figures are at the slow corner, hold at the fast corner, and from the
+global route on they are read after that stage's repair. Overflow counts
+the tracks by which gcell edges exceed the capacity left after the layer
+adjustments of the global route. DRC counts the detailed router's markers,
+n/r where no run reached it. Area is the standard cell area at the last
+stage reached.
 
 1 Table
 -------
@@ -25,15 +26,39 @@ Unit gates at sinks   clock tree       0.048      0.00       0.100      n/r     
 Stack at east edge    global route     -5.553     -112.67    0.068      35,506        n/r   2,638,343     ``channel_trials.rst``
 100 um channels       global route     -2.239     -36.71     -0.084     13,503        n/r   2,631,994     ``channel_trials.rst``
 100 um, 150 um margin global route     -1.436     -27.74     0.016      23,381        n/r   2,656,271     ``channel_trials.rst``
-Current flow          global route     -1.105     -73.14     -0.071     13,422        n/r   2,628,111     ``placement.rst``
+Previous flow         global route     -1.105     -73.14     -0.071     13,422        n/r   2,628,111     ``placement.rst``
+Channel mouth blocks  placement        -1.750     -382.15    0.089      n/r           n/r   2,583,624     ``channel_blockages.rst``
+Adjust 0.4/0.3        global route     -2.967     -9.15      -0.161     2,508         n/r   2,663,849     ``route_capacity.rst``
+Adjust 0.3/0.2        global route     -0.370     -2.94      -0.159     908           n/r   2,681,455     ``route_capacity.rst``
+Frozen RTL, 120 um    global route     -0.092     -0.19      0.100      943           n/r   2,690,479     ``reset_synchronizer.rst``
+Adjust 0.2/0.05       global route     -0.244     -0.30      0.100      219           n/r   2,687,714     ``route_capacity.rst``
+Adjust 0.15/0.05      global route     -0.490     -1.07      0.100      205           n/r   2,692,000     ``route_capacity.rst``
+300 route rounds      global route     -0.811     -9.38      0.100      161           n/r   2,682,295     ``route_capacity.rst``
+Flow, 90 um           global route     0.002      0.00       0.100      232           n/r   2,684,811     ``route_capacity.rst``
+Flow, 90 um           detailed route   -0.117     -0.70      0.074      232           0     2,684,817     ``detailed_route.rst``
+Flow, 90 um           ECO              -0.098     -0.30      0.074      232           0     2,685,352     ``detailed_route.rst``
+ECO with clock skew   ECO              0.012      0.00       0.074      232           0     2,684,907     ``detailed_route.rst``
+ECO, 0.2 ns margin    ECO              0.192      0.00       0.065      232           0     2,685,671     ``detailed_route.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
 "Unit gates at sinks" used netlists of 147,000 to 160,000 cells from RTL
-that was still changing; the later ones used the 130,331-cell netlist.
+that was still changing, the runs up to "Adjust 0.3/0.2" the 130,331-cell
+netlist, and the later ones the 131,132-cell netlist of the frozen RTL.
+``constraint_modes.rst`` records the port budgets of the sign-off modes.
 
 2 Checks
 --------
 
 ``floorplan_check.rst`` records the floorplan check, its first failures and
-its run on a deliberately damaged layout.
+its run on a deliberately damaged layout, and ``flow_check.rst`` the same
+for the check of the routed layout.
+
+3 Continuous integration
+------------------------
+
+``make ci-flow`` runs synthesis, the layout through detailed routing and
+the ECO, the final DEF, then the floorplan check, the flow check and the
+early sign-off run, and fails at the end if any of them failed. From an
+empty build folder it took 1,104 s (18 minutes) with 6 threads, while
+another flow and a sign-off run shared the machine, and passed every check.
