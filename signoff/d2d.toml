@@ -6,10 +6,14 @@ include  = "signoff/d2d.limits.toml"
 design   = "design.json"
 patience = 3
 
+# Layout under judgement; -D layout=FOLDER judges a saved copy
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # Timing modes
 [[mode]]
