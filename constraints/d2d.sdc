@@ -140,7 +140,7 @@ if {$reset_bounded} {
     # from the pin, and the bound counts from the mean clock arrival. In
     # shift the pin drives every reset pin through the bypass, and it is
     # held high while the chains shift, so that bound is half the period.
-    set reset_bound [dict get {func 7.0 flow 7.0 shift 20.0} $timing_mode]
+    set reset_bound [dict get {func 6.0 flow 6.0 shift 20.0} $timing_mode]
     set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 
     # The assertion edge of rst_n has no hold relation to clk, for the same
