@@ -7,7 +7,8 @@ global route on they are read after that stage's repair. Overflow counts
 the tracks by which gcell edges exceed the capacity left after the layer
 adjustments of the global route. DRC counts the detailed router's markers,
 n/r where no run reached it. Area is the standard cell area at the last
-stage reached.
+stage reached. The last row is sign-off's own timing of the final layout,
+with the slow corner at maximum RC.
 
 1 Table
 -------
@@ -39,6 +40,9 @@ Flow, 90 um           detailed route   -0.117     -0.70      0.074      232     
 Flow, 90 um           ECO              -0.098     -0.30      0.074      232           0     2,685,352     ``detailed_route.rst``
 ECO with clock skew   ECO              0.012      0.00       0.074      232           0     2,684,907     ``detailed_route.rst``
 ECO, 0.2 ns margin    ECO              0.192      0.00       0.065      232           0     2,685,671     ``detailed_route.rst``
+Reset bound 7 ns      detailed route   -0.693     -37.28     0.091      120           0     2,674,317     ``detailed_route.rst``
+ECO, 0.35 ns margin   ECO              0.177      0.00       0.036      232           0     2,689,687     ``detailed_route.rst``
+Sign-off, 0.35 ns     final            0.013      0.00       0.024      232           0     2,689,687     ``detailed_route.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to

@@ -42,26 +42,29 @@ corner with the maximum RC:
 The ECO therefore aims at 0.2 ns of setup slack. The recovery miss in shift
 was a constraint fault (``constraint_modes.rst``).
 
-========================= =========== =========== ================ ================
-Routed database           Detailed    ECO, repair ECO, one skew    ECO, two passes,
-                          route       only        pass, margin 0   margin 0.2 ns
-========================= =========== =========== ================ ================
-Setup WNS (ns)            -0.117      -0.098      +0.012           +0.192
-Setup TNS (ns)            -0.70       -0.30       0.00             0.00
-Hold WNS (ns)             +0.074      +0.074      +0.074           +0.065
-Clock buffers added       0           0           10               88
-Router violations         0           0           0                0
-Antenna violations        0           0           0                0
-Cell area (um2)           2,684,817   2,685,352   2,684,907        2,685,671
-========================= =========== =========== ================ ================
+========================= =========== =========== ============ ============ ============
+Routed database (flow)    Detailed    ECO, repair ECO, one     ECO, two     ECO, two
+                          route       only        skew pass,   passes,      passes,
+                                                  aim 0        aim 0.2 ns   aim 0.35 ns
+========================= =========== =========== ============ ============ ============
+Setup WNS (ns)            -0.117      -0.098      +0.012       +0.192       +0.177
+Setup TNS (ns)            -0.70       -0.30       0.00         0.00         0.00
+Hold WNS (ns)             +0.074      +0.074      +0.074       +0.065       +0.036
+Clock buffers added       0           0           10           88           376
+Router violations         0           0           0            0            0
+Antenna violations        0           0           0            0            0
+Cell area (um2)           2,684,817   2,685,352   2,684,907    2,685,671    2,689,687
+========================= =========== =========== ============ ============ ============
 
 3 Sign-off on the routed layout
 -------------------------------
 
 Sign-off's layout and timing checks (placement, macros, grid, routing,
 antenna, electrical, slack, clocks and the constraint checks) were run on
-the final layout of the 0.2 ns ECO. Placement, grid, macros, antenna and
-electrical passed, and slack failed on two items:
+the final layout of the 0.2 ns ECO, in 21 minutes, most of them in the
+routing check. Placement, macros, grid, routing (no marker, open or short),
+antenna, electrical, sdc, constrained and exceptions passed. Hold was met
+by 0.046 ns. Slack failed on two items and clocks on one:
 
 .. code-block:: text
 
@@ -69,16 +72,57 @@ electrical passed, and slack failed on two items:
         u_reset_sync.second_stage$_DFF_PN0_/RESET_B; 2 of 1550 endpoints miss
    fail setup/func/slow_1p08V_125C: -0.12236 ns (at least 0), u_stream_input.state[1]$_DFFE_PP0P_/Q
         to u_line_buffers.test_slot[3].test_ram.macro_256x48.memory/A_MEN; 7 of 45668 endpoints miss
+   fail slew/func/typ_1p20V_25C: 189.75 ps (at most 150),
+        u_line_buffers.test_slot[3].test_ram.read_data[16]$_DFF_P_/CLK; 16 of 21318 pins over
 
 The first is the 6 ns bound from ``rst_n`` to the synchronizer, 2 mm away,
 which the flow met by 0.25 ns on nominal RC. The second is the memory
 enable of the test SRAMs, whose path has two small gates driving 0.19 and
 0.22 pF with slews up to 1.28 ns, ahead of an SRAM clock 0.5 ns early. The
-bound is now 7 ns, and the ECO aims at 0.35 ns and takes every gain of its
-rounds. The layout of that change is recorded below.
+third lies on the clock leaves of the capture registers of one test SRAM,
+which stand in a band four rows tall and as wide as the SRAM; the flow
+times no typical corner and so does not see it.
 
-4 Not checked
--------------
+Two changes followed. A 7 ns bound on ``rst_n`` moved the timing-driven
+placement, and that layout reached detailed route at -0.693 ns (TNS
+-37.28 ns) on the reset recovery paths, so the bound went back to 6 ns.
+An ECO aim of 0.35 ns, taking every gain of the router's rounds, added 376
+clock buffers and ended at +0.177 ns of setup and +0.036 ns of hold in the
+flow, short of its aim. Sign-off's slack and electrical checks then passed
+on that layout, the recovery and memory enable paths included:
 
-DRC, LVS, power and IR drop are left to the integration run. The kit's
-stricter antenna deck was not run.
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+
+============================== ============== ==============
+Sign-off, routed layout        ECO aim 0.2 ns ECO aim 0.35 ns
+============================== ============== ==============
+Setup, func, slow (ns)         -0.122         met
+Recovery, func, slow (ns)      -0.025         met
+Hold (ns)                      +0.046         met
+Electrical                     pass           pass
+Clock slew, typical            16 pins over   16 pins over
+============================== ============== ==============
+
+Sign-off's own figures for the 0.35 ns layout were +0.013 ns of setup and
++0.024 ns of hold, against +0.177 and +0.036 ns in the flow.
+
+
+4 Open
+------
+
+The clock check fails at the typical corner on the 16 capture registers
+of ``test_slot[3]``, with 188 ps of slew against 150 ps. The flow loads no
+typical corner, and its clock tree builds leaf clusters across a capture
+band four rows tall and as wide as the SRAM. A smaller cluster diameter in
+the clock tree stage, or a stronger leaf buffer for these registers in the
+ECO, is the next step; neither was run.
+
+Placement, macros, grid, routing and antenna were judged by sign-off on
+the 0.2 ns layout; on the 0.35 ns layout the router's own check found no
+violation and no antenna fault. The setup margin at sign-off is 13 ps, so
+any change ahead of the ECO needs sign-off timing again. DRC, LVS, power
+and IR drop are left to the integration run, and the kit's stricter
+antenna deck was not run.
