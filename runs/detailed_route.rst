@@ -120,9 +120,10 @@ band four rows tall and as wide as the SRAM. A smaller cluster diameter in
 the clock tree stage, or a stronger leaf buffer for these registers in the
 ECO, is the next step; neither was run.
 
-Placement, macros, grid, routing and antenna were judged by sign-off on
-the 0.2 ns layout; on the 0.35 ns layout the router's own check found no
-violation and no antenna fault. The setup margin at sign-off is 13 ps, so
+The whole list of layout and timing checks was run again on the final
+0.35 ns layout (21 minutes): placement, macros, grid, routing, antenna,
+electrical, slack, sdc, constrained and exceptions passed, and clocks
+failed on these 16 pins alone. The setup margin at sign-off is 13 ps, so
 any change ahead of the ECO needs sign-off timing again. DRC, LVS, power
 and IR drop are left to the integration run, and the kit's stricter
 antenna deck was not run.
