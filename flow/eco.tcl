@@ -99,11 +99,100 @@ while {$rounds < $eco_rounds
     incr rounds
 }
 
+# ----------------------------------------------------------------------------
+# Long clock leaves
+# ----------------------------------------------------------------------------
+# The tree builder left some leaf buffers of the capture registers on the
+# far side of their SRAM, so that their wire runs round the macro. Their
+# clock slew then breaks the limit at the typical corner, which this flow
+# does not time. A leaf net whose driver faces every one of its registers
+# across a macro, with more than clock_leaf_wire_max of wire, gets a buffer
+# among the registers, whose clock then comes later by that buffer.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+
+proc centre_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc across_macro {from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    foreach box $::macro_boxes {
+        if {min($x1, $x2) < [$box xMax] && max($x1, $x2) > [$box xMin]
+                && min($y1, $y2) < [$box yMax] && max($y1, $y2) > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set scan_masters [dict values $scan_cell_map]
+set long_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $long_leaves [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [microns [$wire getLength]] < $clock_leaf_wire_max} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [centre_of $iterm]
+        } else {
+            lappend loads [centre_of $iterm]
+        }
+    }
+    if {$driver eq {}} continue
+    set x 0
+    set y 0
+    set across 0
+    foreach load $loads {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+        incr across [across_macro $driver $load]
+    }
+    if {$across < [llength $loads]} continue
+    set centre [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+    dict set long_leaves [$net getName] [list [format %.0f [microns [$wire getLength]]] \
+        [microns [lindex $centre 0]] [microns [lindex $centre 1]]]
+}
+
+set leaf_buffers 0
+if {[dict size $long_leaves] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    dict for {name leaf} $long_leaves {
+        lassign $leaf length x y
+        set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+        set index [incr leaf_buffers]
+        insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
+        puts "eco: $name, $length um, [llength $loads] loads behind clock_leaf_buffer_$index"
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $routing_layer_min \
+        -top_routing_layer $routing_layer_max \
+        -output_drc $report_dir/eco.drc.rpt
+    filler_placement $fill_cells
+    global_connect
+    read_extraction
+}
+
 set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.rpt]
 set violations [route_violations $report_dir/eco.drc.rpt]
 write_figures [dict create \
     eco_rounds       $rounds \
     clock_buffers    $skew_buffers \
+    leaf_buffers     $leaf_buffers \
     setup_before_ns  [format %.3f $setup_before] \
     hold_before_ns   [format %.3f $hold_before] \
     route_violations $violations \

@@ -119,6 +119,94 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# A chain that ends on a register without reset leaves its scan_out unknown
+# after reset in the netlist, where the RTL ties it low. Each chain is
+# therefore closed by the reset flop nearest to its scan_out pin, taken
+# from whichever chain holds it. Synchronizer stages never move, so that
+# no chain ends on one.
+
+# Repair has buffered the tie cells of registers without reset, so a reset
+# pin is traced back through buffers and inverters to its source.
+proc reset_source {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq {}} {
+            return none
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return $master
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return none
+}
+
+set reset_sources [dict create]
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set name [$net getName]
+    if {![dict exists $::reset_sources $name]} {
+        dict set ::reset_sources $name [reset_source $net]
+    }
+    set source [dict get $::reset_sources $name]
+    expr {$source ne "none" && ![string match sg13g2_tie* $source]}
+}
+
+set reset_flops {}
+foreach entry $placed_flops {
+    set inst [lindex $entry 0]
+    if {[string match $synchronizer_first [$inst getName]]} continue
+    if {[has_reset $inst]} {
+        lappend reset_flops $entry
+    }
+}
+if {[llength $reset_flops] < $scan_chain_count} {
+    error "scan stitching: [llength $reset_flops] reset flops for $scan_chain_count chains"
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest -1
+    set nearest_distance {}
+    set index 0
+    foreach entry $reset_flops {
+        set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+        incr index
+    }
+    set last [lindex $reset_flops $nearest 0]
+    set reset_flops [lreplace $reset_flops $nearest $nearest]
+    set chains [lmap order $chains {
+        set position [lsearch -exact $order $last]
+        if {$position >= 0} {
+            set order [lreplace $order $position $position]
+        }
+        set order
+    }]
+    lset chains $chain [concat [lindex $chains $chain] [list $last]]
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 set report [open $report_dir/scan_chains.txt w]
