@@ -7,8 +7,8 @@ global route on they are read after that stage's repair. Overflow counts
 the tracks by which gcell edges exceed the capacity left after the layer
 adjustments of the global route. DRC counts the detailed router's markers,
 n/r where no run reached it. Area is the standard cell area at the last
-stage reached. The last row is sign-off's own timing of the final layout,
-with the slow corner at maximum RC.
+stage reached. Rows named "Sign-off" hold sign-off's own timing of the
+final layout, with the slow corner at maximum RC.
 
 1 Table
 -------
@@ -43,6 +43,9 @@ ECO, 0.2 ns margin    ECO              0.192      0.00       0.065      232     
 Reset bound 7 ns      detailed route   -0.693     -37.28     0.091      120           0     2,674,317     ``detailed_route.rst``
 ECO, 0.35 ns margin   ECO              0.177      0.00       0.036      232           0     2,689,687     ``detailed_route.rst``
 Sign-off, 0.35 ns     final            0.013      0.00       0.024      232           0     2,689,687     ``detailed_route.rst``
+Clock leaf buffers    ECO              0.177      0.00       0.036      232           0     2,689,734     ``clock_leaves.rst``
+Control, 4 threads    global route     0.002      0.00       0.100      232           n/r   2,684,811     ``chain_ends.rst``
+Reset chain ends A    ECO              -1.722     -185.04    0.032      158           0     2,672,927     ``chain_ends.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to

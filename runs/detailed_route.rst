@@ -113,12 +113,11 @@ Sign-off's own figures for the 0.35 ns layout were +0.013 ns of setup and
 4 Open
 ------
 
-The clock check fails at the typical corner on the 16 capture registers
-of ``test_slot[3]``, with 188 ps of slew against 150 ps. The flow loads no
-typical corner, and its clock tree builds leaf clusters across a capture
-band four rows tall and as wide as the SRAM. A smaller cluster diameter in
-the clock tree stage, or a stronger leaf buffer for these registers in the
-ECO, is the next step; neither was run.
+The clock check fails at the typical corner on 16 capture registers, eight
+of ``test_slot[3]`` and eight of ``test_slot[2]``, with up to 188 ps of
+slew against 150 ps. The flow loads no typical corner. ``clock_leaves.rst``
+records the cause, two leaf buffers on the far side of an SRAM, and the
+buffers that the ECO stage now adds for it.
 
 The whole list of layout and timing checks was run again on the final
 0.35 ns layout (21 minutes): placement, macros, grid, routing, antenna,
