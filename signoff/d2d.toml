@@ -53,3 +53,10 @@ reason = "scan_mode bypasses the reset synchronizer, and rst_n is held high duri
 # Power workload
 [power]
 workload = "test=workload"
+
+# Decks
+# The kit's extra DRC rules take over an hour on this 4.6 mm2 die, and the
+# release bar leaves them out above 10,000 cells. The first whole run with
+# them ran out of memory (runs/signoff_first_pass.rst).
+[decks]
+extra_rules = false
