@@ -46,6 +46,7 @@ Sign-off, 0.35 ns     final            0.013      0.00       0.024      232     
 Clock leaf buffers    ECO              0.177      0.00       0.036      232           0     2,689,734     ``clock_leaves.rst``
 Control, 4 threads    global route     0.002      0.00       0.100      232           n/r   2,684,811     ``chain_ends.rst``
 Reset chain ends A    ECO              -1.722     -185.04    0.032      158           0     2,672,927     ``chain_ends.rst``
+Reset chain ends B    global route     -0.357     -1.90      0.100      350           n/r   2,697,106     ``chain_ends.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to

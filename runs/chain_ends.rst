@@ -23,7 +23,7 @@ stages never move. Two rules for picking the flop were tried:
 
 Both ended every chain on a peak fitter control register (for example
 ``u_peak_fitter.divider.state[0]``), and the chains held 1,326 to 1,335
-flops. The design checks passed on the final layout of trial A:
+flops. The design checks passed on the final layout of trial A, in 13 s:
 
 .. code-block:: text
 
@@ -40,19 +40,26 @@ matched the production flow figure for figure through the global route,
 and the ECO of the production flow gave the same rounds on 4 threads as on
 8, so the differences below come from the stitching alone.
 
-The figures of each run are given in the following table.
+The figures of each run are given in the following table, n/r where the
+run did not reach the stage.
 
 =========================== ============ ============ ============
-Flow figure (ns)            Production   Trial A      Trial B
+Flow figure                 Production   Trial A      Trial B
 =========================== ============ ============ ============
-Detailed placement, setup   -0.023       -0.197
-Clock tree, setup           -0.212       -1.299
-Global route, setup         +0.002       -1.770
-Detailed route, setup       -0.117       -1.722
-ECO, setup                  +0.177       -1.722
-ECO, setup TNS              0.00         -185.04
-ECO, hold                   +0.036       +0.032
+Detailed placement (ns)     -0.023       -0.197       -0.916
+Clock tree (ns)             -0.212       -1.299       -0.624
+Global route (ns)           +0.002       -1.770       -0.357
+Global route overflow       232          158          350
+Detailed route (ns)         -0.117       -1.722       n/r
+ECO, setup (ns)             +0.177       -1.722       n/r
+ECO, setup TNS (ns)         0.00         -185.04      n/r
+ECO, hold (ns)              +0.036       +0.032       n/r
 =========================== ============ ============ ============
+
+Setup slack is read at the slow corner and hold at the fast corner, and
+the overflow is in tracks. Trial B stopped ahead of detailed routing, whose limit is 300
+tracks of overflow. Trial A took 10 minutes from synthesis to the GDS, and
+trial B 8 minutes to its stop.
 
 The new scan nets changed the legalizer's result from the first detailed
 placement on (984,512 against 986,249 um of displacement), and the repair
@@ -68,8 +75,10 @@ recovered none of it.
 
 Neither trial met the production layout's timing, so the change was not
 adopted. The production flow keeps the location order of the chain ends,
-and the stitching of trial A stands in commit ``b4e6afd``. The scan
-outputs stay unknown after reset in the netlist simulation.
+and the stitching of trial A stands in commit ``b4e6afd``. Trial B differs
+from it only in the point that it measures from, and its chains were not
+simulated. The scan outputs of the production layout stay unknown after
+reset in the netlist simulation.
 
 4 Open
 ------
