@@ -82,7 +82,13 @@ from the detailed route 4.5 minutes.
 4 Open
 ------
 
-Sign-off's clocks, slack, electrical and routing checks on this layout are
-listed in section 5 once they have run. The flow's own typical reading was
-171 ps where sign-off read 188 ps before the fix, so the margin at 48 ps
-is large.
+The flow check (``make check-flow``, 227 s) passed on the new final layout
+with 0.178 ns of setup and 0.036 ns of hold in the functional mode. Sign-off
+was not run on it, since a whole sign-off run of the integration used most
+of the machine's memory. Its clocks, slack, electrical and routing checks
+are the next step, with ``-D layout=`` pointed at the saved trial copy,
+whose final DEF is identical to the production one. The flow's own typical
+reading was 171 ps where sign-off read 188 ps before the fix, and reads
+48 ps now, so the limit of 150 ps should hold with a wide margin. Sign-off
+passed setup by only 13 ps before the change, and the change moves the
+clock of 16 registers whose paths keep more than 2.4 ns.
