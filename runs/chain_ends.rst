@@ -21,7 +21,7 @@ stages never move. Two rules for picking the flop were tried:
 1. the reset flop nearest to the chain's ``scan_out`` pin (trial A),
 2. the reset flop nearest to the chain's own last flop (trial B).
 
-Both ended every chain on a peak fitter control register (for example
+Both ended every chain on a peak fitter register with reset (for example
 ``u_peak_fitter.divider.state[0]``), and the chains held 1,326 to 1,335
 flops. The design checks passed on the final layout of trial A, in 13 s:
 
