@@ -9,37 +9,42 @@ fit, resamples the reference with a bicubic filter, and reports test pixels
 whose difference exceeds adaptive limits as 64-bit defect records. Eleven
 256x48 SRAMs hold the line buffers.
 
-![d2d after the trial global route](runs/layout.png)
+![d2d, routed](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes
-its testbench. The layout is placed on the designed floorplan and has a clock
-tree and a trial global route; detailed routing, the GDS and the first whole
-sign-off run are the next work. Every open item stands in `signoff/pending`.
+The design is **not signed off**. The last whole sign-off run
+ended in SIGNOFF FAIL: 27 checks pass, including timing in both modes at
+every corner, DRC (main rules), LVS, IR drop, power, equivalence and gate
+simulation, while `rtl` fails on five peak fitter register bits, `record`
+had no recorded figures yet, and `mutants` is open at 25 of 30 against 26.
+The kit's extra DRC rules, density and the own reset check on `scan_out`
+are also open.
 
-The figures below come from commit `3e104a1` and later layout runs on the
-130,320-cell netlist (`runs/README.rst` lists each run).
+The RTL is frozen at `93398a3` (`runs/rtl_freeze.rst`). The layout figures
+come from the final layout of commit `ade7cbc` (131,132 cells after
+synthesis, routed, ECO applied), judged by the whole sign-off run recorded
+in `runs/signoff_final.rst`. Every open item stands in `signoff/pending`.
 
 | Target (statement of work) | Measured | Source |
 |---|---|---|
-| 160 MHz at the slow corner, 5% OCV, 0.19 ns setup uncertainty | placement WNS -0.261 ns, clock tree -0.654 ns, trial global route -1.105 ns | `runs/placement.rst` |
-| Hold at the fast corner, 0.05 ns uncertainty | +0.077 ns after the clock tree, -0.071 ns unrepaired at global route | `runs/placement.rst` |
-| Throughput 640 Mpixel/s per stream | 640 Mpixel/s (`FIGURE mpixels_per_s`) | bench run `workload` |
+| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.013 ns (func, slow), +9.2 ns in shift | `runs/signoff_final.rst` |
+| Hold at the fast corner, 0.05 ns uncertainty | hold +0.024 ns | `runs/signoff_final.rst` |
+| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.203 ns | `runs/signoff_final.rst` |
+| Throughput 640 Mpixel/s per stream | 640 Mpixel/s | bench run `workload` |
 | Record latency at most 3 lines + 20 cycles | worst 784 cycles at full rate (bound 788), 1,553 at half rate (bound 1,556) | bench runs `workload`, `partial` |
 | Peak fitter within 450 cycles | worst 422 cycles | `peak_fitter` unit bench |
-| About 105,000 cells | 130,320 standard cells and 11 SRAMs | `runs/first_synthesis.rst` |
-| Outline near 2:1, 63% starting utilization | 3,038.4 x 1,519.6 um core, 63.0% at start | `runs/placement.rst` |
-| Pins south in lane order, clock, reset and scan west | met on the placed design | `runs/floorplan_check.rst` |
-| Full scan, 16 chains | 16 chains of 1,282 to 1,284 flops | `runs/floorplan_check.rst` |
-| Idle power at most 15%, partial load at most 55% of full load | not measured yet | |
-| At least 95% of flops behind clock gates | not measured yet | |
-| Static IR drop at most 3% | not measured yet | |
-| DRC and LVS clean | not run yet | |
-
-Mutant testing catches 25 of 30 drawn mutants against the 26 required; the
-five survivors were traced to logic that changes no output and are listed in
-`signoff/pending`. Coverage passes its 90% bar.
+| About 105,000 cells | 131,132 synthesized cells and 11 SRAMs | `runs/signoff_final.rst` |
+| Outline near 2:1, long edge south, 63% starting utilization | 3,083.0 x 1,561.1 um die, 63.0% at start, 74.1% final | `runs/signoff_final.rst`, `runs/placement.rst` |
+| Pins south in lane order, clock, reset and scan west | met | `runs/floorplan_check.rst` |
+| Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/signoff_final.rst` |
+| Full scan, 16 chains, clock gating | 16 chains of 1,332 to 1,334 flops shift correctly | `runs/signoff_final.rst` (own checks) |
+| At least 95% of flops behind clock gates | 99.78% | own check, final layout of `40c88af` |
+| Idle power at most 15% of full load | 3.4% (7.4 of 219.9 mW standard-cell power) | own check, final layout of `40c88af` |
+| Partial load at most 55% of full load | 38.1% | own check, final layout of `40c88af` |
+| Static IR drop at most 3% per rail | 0.33% | `runs/signoff_final.rst` |
+| DRC and LVS clean | DRC main rules and LVS pass; extra rules and density not run | `runs/signoff_final.rst` |
+| No control output unknown after reset | RTL passes; netlist fails on `scan_out` | `runs/chain_ends.rst` |
 
 ## Building and testing
 
@@ -53,14 +58,18 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the
-unit testbenches and the model's tests, the layout flow at full size, the
-early sign-off run on the placed design and the floorplan check.
+It runs the sign-off command's lock, design, bench, coverage and mutants
+checks, the unit testbenches and the model's tests, the layout flow at full
+size through detailed routing and its ECO, the flow check, the floorplan
+check, the early sign-off run on the placed design, and the equivalence of
+the routed netlist with the RTL.
 
-Other targets: `make synth`, `make route`, `make views` (GDS, LEF, Liberty,
-netlist, SPEF and SDC), `make checks` (the project's own checks) and
-`make signoff`. There is one level, so the flat timing of a hierarchy does
-not apply.
+Other targets: `make synth`, `make final` (routed database, DEF and GDS),
+`make views` (GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC
+per mode), `make checks` (the project's own checks), `make equiv` and
+`make signoff` (the final layout, the views, the whole sign-off run and the
+own checks). There is one level, so the flat timing of a hierarchy does not
+apply.
 
 ## Contents
 
@@ -71,7 +80,7 @@ not apply.
 | `model/` | bit-exact Python reference model and the case generator |
 | `tb/`, `tests/` | top-level and unit testbenches, generated cases, model tests |
 | `constraints/` | timing constraints by mode |
-| `flow/` | layout scripts, one per stage, and their settings |
+| `flow/` | layout scripts, one per stage, their settings and the view rules |
 | `tools/` | everything that names the tools, with their versions |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
