@@ -88,3 +88,11 @@ correctly, idle power at 3.4% and partial load at 38.1% of full load
 (219.9 mW of standard-cell power at full load), and the latency bounds met.
 The four-state reset check fails on ``scan_out`` (``chain_ends.rst``). They
 were not repeated on this layout.
+
+4 Pictures
+----------
+
+``layout.png`` is the final layout of this run. ``congestion.png`` is the
+overflow map of its global route: the 232 tracks of overflow sit at the
+mouths of the SRAM pin channels, 1 to 4 tracks per gcell edge, and the
+detailed route over them has no violation (``route_capacity.rst``).
