@@ -18,9 +18,9 @@ ci-units:
 ci-model:
 	python3 -m pytest -q tests/model
 
-# Equivalence of the last netlist of the integration flow with the RTL
+# Equivalence of the final netlist of the integration flow with the RTL
 ci-equiv: ci-flow
-	$(MAKE) equiv EQUIV_NETLIST=build/views/stage/11_detail_route.v
+	$(MAKE) equiv
 
 # ----------------------------------------------------------------------------
 # Sign-off
