@@ -81,13 +81,12 @@ Decks, gate simulation     not reached                  pass
 Verdict                    ended by lack of memory      FAIL (rtl, record), mutants open
 ========================== ============================ ============================
 
-The own checks (``make checks``) ran on the final layout of the first run
-(``40c88af``), which differs from this one by the two clock leaf buffers.
-They gave 99.78% of flip-flops behind clock gates, 16 scan chains shifting
-correctly, idle power at 3.4% and partial load at 38.1% of full load
-(219.9 mW of standard-cell power at full load), and the latency bounds met.
-The four-state reset check fails on ``scan_out`` (``chain_ends.rst``). They
-were not repeated on this layout.
+The own checks (``make checks``) on the same final layout gave 99.78% of
+flip-flops behind clock gates, 16 scan chains shifting correctly, idle power
+at 3.3% and partial load at 38.1% of full load (7.4, 84.1 and 220.8 mW of
+standard-cell power), and the latency bounds met. The four-state reset check
+fails on ``scan_out`` (``chain_ends.rst``). On the first run's layout the
+same checks gave 3.4% and 38.1%.
 
 4 Pictures
 ----------

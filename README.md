@@ -39,12 +39,12 @@ in `runs/signoff_final.rst`. Every open item stands in `signoff/pending`.
 | Pins south in lane order, clock, reset and scan west | met | `runs/floorplan_check.rst` |
 | Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/signoff_final.rst` |
 | Full scan, 16 chains, clock gating | 16 chains of 1,332 to 1,334 flops shift correctly | `runs/signoff_final.rst` (own checks) |
-| At least 95% of flops behind clock gates | 99.78% | own check, final layout of `40c88af` |
-| Idle power at most 15% of full load | 3.4% (7.4 of 219.9 mW standard-cell power) | own check, final layout of `40c88af` |
-| Partial load at most 55% of full load | 38.1% | own check, final layout of `40c88af` |
+| At least 95% of flops behind clock gates | 99.78% | own check on the final layout |
+| Idle power at most 15% of full load | 3.3% (7.4 of 220.8 mW standard-cell power) | own check on the final layout |
+| Partial load at most 55% of full load | 38.1% (84.1 mW) | own check on the final layout |
 | Static IR drop at most 3% per rail | 0.33% | `runs/signoff_final.rst` |
 | DRC and LVS clean | DRC main rules and LVS pass; extra rules and density not run | `runs/signoff_final.rst` |
-| No control output unknown after reset | RTL passes; netlist fails on `scan_out` | `runs/chain_ends.rst` |
+| No control output unknown after reset | RTL passes; final netlist fails on `scan_out` | own check on the final layout, `runs/chain_ends.rst` |
 
 ## Building and testing
 
