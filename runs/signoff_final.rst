@@ -95,3 +95,13 @@ same checks gave 3.4% and 38.1%.
 overflow map of its global route: the 232 tracks of overflow sit at the
 mouths of the SRAM pin channels, 1 to 4 tracks per gcell edge, and the
 detailed route over them has no violation (``route_capacity.rst``).
+
+5 Recorded figures
+------------------
+
+A second run on the same layout with ``--record`` (design, bench, size,
+placement, slack, power, routing and goals) wrote the ten main figures to
+``signoff.csv``: 640 Mpixel/s, 131,132 synthesized cells, 4,683,084 um2 of
+core, 2,689,734 um2 of cells, 9,374,326 um of wire, 279.77 mW, setup
++0.0125 ns and hold +0.0236 ns. The next whole run compares its figures
+with them.

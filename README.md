@@ -17,7 +17,8 @@ The design is **not signed off**. The last whole sign-off run
 ended in SIGNOFF FAIL: 27 checks pass, including timing in both modes at
 every corner, DRC (main rules), LVS, IR drop, power, equivalence and gate
 simulation, while `rtl` fails on five peak fitter register bits, `record`
-had no recorded figures yet, and `mutants` is open at 25 of 30 against 26.
+had no recorded figures yet (they have been recorded since, in
+`runs/signoff.csv`), and `mutants` is open at 25 of 30 against 26.
 The kit's extra DRC rules, density and the own reset check on `scan_out`
 are also open.
 
