@@ -6,19 +6,19 @@ include tools/equiv.mk
 
 .PHONY: views equiv
 
-VIEW_DIR     := build/views
+# The layout may also be a saved copy, given by VIEW_DB, VIEW_DEF and VIEW_GDS
+VIEW_DIR     ?= build/views
 VIEW_DB      ?= $(BUILD)/final.odb
+VIEW_DEF     ?= $(BUILD)/final.def
 VIEW_GDS     ?= $(BUILD)/final.gds
 VIEW_THREADS ?= 4
 
-# The timing views are written in the functional mode
-VIEW_MODE    ?= func
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 VIEW_STEM    := $(VIEW_DIR)/$(DESIGN_TOP)
 VIEW_SPEFS   := $(patsubst %,$(VIEW_STEM)_%.spef,$(VIEW_CORNERS))
-VIEW_LIBS    := $(patsubst %,$(VIEW_STEM)_%.lib,$(VIEW_CORNERS))
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(patsubst %,$(VIEW_STEM)_$(mode)_%.lib,$(VIEW_CORNERS)))
 VIEW_SDCS    := $(patsubst %,$(VIEW_STEM)_%.sdc,$(VIEW_MODES))
 VIEW_MODEL_SDC := $(VIEW_DIR)/work/$(DESIGN_TOP)_no_driver.sdc
 
@@ -68,9 +68,14 @@ $(VIEW_MODEL_SDC): $(SDC_FILE)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "views: set_driving_cell left in $@"; exit 1; fi
 
-$(VIEW_LIBS): $(VIEW_STEM)_%.lib: $(VIEW_STEM)_%.spef $(VIEW_MODEL_SDC) $(FLOW_SCRIPTS)/views.tcl
-	$(call view_session,views,lib_$*,$(VIEW_DB),VIEW_CORNER=$* VIEW_MODE=$(VIEW_MODE) \
+# One session for each mode and corner: $(1) mode
+define view_lib_rule
+$(VIEW_STEM)_$(1)_%.lib: $(VIEW_STEM)_%.spef $(VIEW_MODEL_SDC) $(FLOW_SCRIPTS)/views.tcl
+	$$(call view_session,views,lib_$(1)_$$*,$(VIEW_DB),VIEW_CORNER=$$* VIEW_MODE=$(1) \
 	    VIEW_SDC=$(abspath $(VIEW_MODEL_SDC)))
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_lib_rule,$(mode))))
 
 $(VIEW_SDCS): $(VIEW_STEM)_%.sdc: $(VIEW_STEM)_slow_1p08V_125C.spef $(SDC_FILE) $(FLOW_SCRIPTS)/views_sdc.tcl
 	$(call view_session,views_sdc,sdc_$*,$(VIEW_DB),VIEW_MODE=$* VIEW_SDC=$(abspath $(SDC_FILE)))

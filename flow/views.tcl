@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Timing view of the macro at one corner
+# views.tcl  Timing view of the macro in one mode and corner
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set top      $::env(DESIGN_TOP)
 set view_dir $::env(VIEW_DIR)
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -31,7 +32,7 @@ read_spef $view_dir/${top}_$corner.spef
 # Constraints without driving cells
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(VIEW_SDC)
 
 report_worst_slack -max
@@ -40,4 +41,4 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $view_dir/${top}_${mode}_$corner.lib
