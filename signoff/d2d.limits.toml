@@ -76,3 +76,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpixels_per_s"
 min    = 640
+
+# Outline frozen at the RTL freeze: 3,083.0 x 1,561.1 um, near 2:1 with
+# the long edge south, sized at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4814000
