@@ -59,6 +59,9 @@ module peak_fitter (
     logic [539:0] hold_srr;
     logic [569:0] hold_square;
 
+    // Started by the slot ring below, declared here where it is first read
+    logic reduction_start;
+
     assign capture = bank_valid & ~swath_open;
 
     always_ff @(posedge unit_clock) begin
@@ -100,7 +103,6 @@ module peak_fitter (
     // ========================================================================
 
     logic       reducing;
-    logic       reduction_start;
     logic [4:0] reduction_step;
     logic [1:0] reduction_slot;
     logic [1:0] slot_write;
@@ -410,7 +412,20 @@ module peak_fitter (
     logic signed [7:0]  launch_whole;
     logic               search_busy;
 
-    assign slot_available = (slot_count != 2'd0) & slot_ready[slot_read];
+    // The read pointer has four codes for three slots: the fourth, which the
+    // ring never reaches, reads as no slot ready rather than past the end.
+    logic read_slot_ready;
+
+    always_comb begin
+        read_slot_ready = 1'b0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (slot_read == 2'(slot)) begin
+                read_slot_ready = slot_ready[slot];
+            end
+        end
+    end
+
+    assign slot_available = (slot_count != 2'd0) & read_slot_ready;
 
     peak_fitter_search search (
         .clk                (unit_clock),
