@@ -29,9 +29,25 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
+set stated_core_width  $core_width
+set stated_core_height $core_height
+set stated_die_width   [expr {$core_width + 2 * $core_margin_x}]
+set stated_die_height  [expr {$core_height + 2 * $core_margin_y}]
+
+set die  [$block getDieArea]
 set core [$block getCoreArea]
+set die_width   [microns [$die dx]]
+set die_height  [microns [$die dy]]
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
+set outline_held [expr {abs($die_width - $stated_die_width) < 0.005 && abs($die_height - $stated_die_height) < 0.005
+    && abs($core_width - $stated_core_width) < 0.005 && abs($core_height - $stated_core_height) < 0.005
+    && [microns [$core xMin]] == $core_margin_x && [microns [$core yMin]] == $core_margin_y}]
+result $outline_held "frozen outline" \
+    [format "die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, stated die %.2f x %.2f um" \
+        $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
+        $stated_die_width $stated_die_height]
+
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - $core_aspect) <= 0.1}] outline \
     [format "core %.1f x %.1f um, width over height %.2f (target %.1f, long edge south)" \

@@ -328,8 +328,8 @@ Scan is full scan in 16 chains, stitched after placement by location.
 
 The outline is a rectangle of about 2:1 with the long edge to the south,
 because every stream and defect pin sits on the south edge against the
-receiver. It is sized at 63% starting utilization from the first synthesis
-(section 11). Signals use Metal1 to Metal5. The block grid uses Metal5 and
+receiver. It was sized at 63% starting utilization from the netlist at the
+RTL freeze and is held fixed since (section 11). Signals use Metal1 to Metal5. The block grid uses Metal5 and
 TopMetal1, with the supply pins on TopMetal1, and TopMetal2 is left to the
 chip.
 
@@ -392,6 +392,16 @@ Total                   130,320  2,128,064
 
 The eleven SRAMs add 779,349 um2. At 63% starting utilization the core is
 ``(2,128,064 + 779,349) / 0.63 = 4.61 mm2``, laid out as 3,038.4 um by
-1,519.6 um (2:1). The SRAM stacks use 100 um pin channels in place of the
+1,519.6 um (2:1).
+
+The outline was frozen with the RTL. The netlist at the freeze had 131,132
+cells of 2,167,840 um2, which gives ``(2,167,840 + 779,349) / 0.63 = 4.678
+mm2`` and, at 2:1, 3,058.8 um by 1,529.4 um. Rounded up to whole sites
+(0.48 um) and rows (3.78 um), the core is 3,059.04 um by 1,530.90 um. The
+margin to the die edge is 12.00 um east and west and 15.12 um north and
+south (whole sites and rows above 12 um), so the die is 3,083.04 um by
+1,561.14 um, or 4,813,117 um2 against the limit of 4,814,000 um2. The
+floorplan script states these figures, and the floorplan check holds the
+layout to them, so a later netlist keeps the outline. The SRAM stacks use 100 um pin channels in place of the
 80 um first planned, because the trial global route overflowed less with
 them (the run records give the figures).

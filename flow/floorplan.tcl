@@ -26,41 +26,23 @@ set sram_master_db [[lindex $srams 0] getMaster]
 set sram_width     [microns [$sram_master_db getWidth]]
 set sram_height    [microns [$sram_master_db getHeight]]
 
-# The core is sized so that cells and SRAMs fill the starting utilization
-set synthesized_area [cell_area_um2]
-set macro_area       [macro_area_um2]
-set core_target      [expr {($synthesized_area + $macro_area) / $core_utilization}]
-set core_width       [expr {sqrt($core_target * $core_aspect)}]
-set core_height      [expr {$core_width / $core_aspect}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
-# The reference stack sets a floor on the height, with room for logic below
-set reference_stack_height [expr {7 * $sram_height + 3 * $channel_height}]
-set height_floor [expr {$reference_stack_height + $logic_height_min}]
-if {$core_height < $height_floor} {
-    puts "floorplan: core height raised from [format %.0f $core_height] to [format %.0f $height_floor] um for the reference stack"
-    set core_height $height_floor
-    set core_width  [expr {$core_height * $core_aspect}]
-}
-
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_margin_x + $core_width}]
+set core_y1 [expr {$core_margin_y + $core_height}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
     -site      $site_name
 
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
-    $synthesized_area $macro_area $core_width $core_height \
+set synthesized_area [cell_area_um2]
+set macro_area       [macro_area_um2]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um, starting utilization %.1f%%" \
+    $synthesized_area $macro_area $die_width $die_height \
     [expr {100.0 * ($synthesized_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------

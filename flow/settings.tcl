@@ -39,10 +39,14 @@ set dont_use_cells {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline was sized at the RTL freeze from 63% starting utilization
+# and is held since, so that a later netlist cannot move it.
+set core_width          3059.04
+set core_height         1530.90
+set core_margin_x       12.00
+set core_margin_y       15.12
 set core_utilization    0.63
 set core_aspect         2.0
-set core_margin         12.0
-set logic_height_min    200.0
 
 # Macro stacks. Each pair faces across a pin channel that opens east and
 # west; the lowest reference SRAM faces south into the core.
