@@ -55,7 +55,7 @@
       "+test=fit_slots",
       "+test=edges",
       "+test=backpressure",
-      "+test=drain_start",
+      "+test=drain_start,start_at_capture,start_in_drain,start_while_stalled",
       "+test=protocol",
       "+test=reset",
       "+test=config"

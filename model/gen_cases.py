@@ -10,21 +10,29 @@ from pathlib import Path
 
 import numpy as np
 
-from correlator import LINE_PIXELS, LINE_WORDS, band_sums
+from correlator import LINE_PIXELS, LINE_WORDS, SEGMENT_PIXELS, band_sums
 from d2d_model import FLAG_EXACT, FLAG_LATENCY, FLAG_SUBSEQUENCE, FLAG_THROUGHPUT, admissible, run
 from fitter import fit
 from packer import MERGED, deliver, unpack
-from protocol import (CARE_MASK, CONFIG_IN_SWATH, EARLY_START, LINE_FORMAT, RECORD_CAP, REF_LINE_START,
-                      REF_SWATH_END, REF_SWATH_START, REF_VALID, SEGMENT_LIMITS, STREAM_MISMATCH,
-                      SWATH_END_FORMAT, TEST_CONFIG, TEST_LINE_START, TEST_SWATH_END, TEST_SWATH_START)
+from protocol import (CARE_MASK, CONFIG_IN_SWATH, DRAIN_STEPS, EARLY_START, LINE_FORMAT, RECORD_CAP,
+                      REF_LINE_START, REF_SWATH_END, REF_SWATH_START, REF_VALID, SEGMENT_LIMITS,
+                      STREAM_MISMATCH, SWATH_END_FORMAT, TEST_CONFIG, TEST_LINE_START, TEST_SWATH_END,
+                      TEST_SWATH_START)
 from resampler import resample_row
 from scenes import ColumnAlternation, Flat, RowPattern, Scene, Texture
 from stimulus import SWATH_GAP, Stimulus, SwathCycles
+from thresholder import care_pixels, classify
 
 REPOSITORY  = Path(__file__).resolve().parent.parent
 CASE_ROOT   = REPOSITORY / "tests" / "cases"
 TAIL_MARGIN = 200
 HALF_RATE   = (1, 0)
+
+# The RTL's correlator hands a finished bank to the peak fitter six edges
+# after the step that completes it. The swath starts of start_at_capture are
+# timed on this depth, so a deeper or shallower pipeline moves them off the
+# capture cycle without failing the case.
+BANK_EDGES = 6
 
 
 class CaseError(Exception):
@@ -41,6 +49,7 @@ class Case:
     stimulus: Stimulus
     flags: int
     checks: list = field(default_factory=list)
+    drops_fixed: bool = False
 
 
 CASES = {}
@@ -663,6 +672,218 @@ def case_config():
 
 
 # ============================================================================
+# Swath starts
+# ============================================================================
+
+SEGMENT_WORDS  = LINE_WORDS // 4
+RESTART_LIMITS = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 60, 60)) for segment in range(4)]
+
+
+def drain_capture_line(end_line, segment):
+    """Line of a swath start sampled as the drain hands the last band's bank of segment over."""
+    last_step = SEGMENT_WORDS * (segment + 1) - 1
+    return end_line + 2 + last_step + BANK_EDGES
+
+
+def restart_scene(seed, shifts, flat=(), rows=32):
+    """Faint texture with shifts, and in the segments of flat a flat band 0 above a strong band 1."""
+    scene = Scene(rows, seed)
+    faint = Texture(seed + 1, shortest=8.0, longest=24.0, contrast=6.0)
+    strong = Texture(seed + 2)
+    for segment in range(4):
+        columns = np.arange(SEGMENT_PIXELS * segment, SEGMENT_PIXELS * (segment + 1))
+        if segment in flat:
+            scene.paint(strong, rows=np.arange(17, rows), columns=columns, noise=2.0)
+        else:
+            scene.paint(faint, shifts[segment], columns=columns, noise=0.5)
+
+    # Flat band 0, with every reference pixel that its windows reach
+    for segment in flat:
+        columns = np.arange(SEGMENT_PIXELS * segment, SEGMENT_PIXELS * (segment + 1))
+        reach = np.arange(max(0, columns[0] - 2), min(LINE_PIXELS, columns[-1] + 3))
+        scene.paint(Flat(2048), rows=np.arange(0, 17), columns=columns, ref=False)
+        scene.paint(Flat(2048), rows=np.arange(0, 17), columns=reach, test=False)
+    scene.scatter(40, range(0, 28), range(LINE_PIXELS), low=600)
+    return scene
+
+
+def band_offsets(scene, band):
+    fits = [fit(band_sums(scene.test, scene.ref, segment, band, scene.rows - 1)) for segment in range(4)]
+    return [(result.ox, result.oy) if result.update else None for result in fits]
+
+
+def check_restart(result, new, flat, left_behind):
+    """Flat segments keep offset zero, and the offsets left behind would flood band 1."""
+    swath = result.stream.swaths[new]
+    fits = swath.trace["fits"]
+    offsets = swath.trace["offsets"]
+    left = list(offsets[1])
+    for segment in flat:
+        require(not fits[(segment, 0)].update, f"swath {new} segment {segment}: band 0 fits")
+        require(offsets[1][segment] == (0, 0), f"swath {new} segment {segment}: band 1 offset")
+        require(left_behind[segment] is not None, f"swath {new} segment {segment}: no offset left behind")
+        left[segment] = left_behind[segment]
+
+    # Band 1 rows that every swath of the case resamples before its end
+    rows = range(16, 29)
+    trace = swath.trace
+    bright, dark = trace["limits"][1]
+    care = care_pixels(swath.config.care_mask)
+    flagged = 0
+    for row in rows:
+        resampled = resample_row(trace["ref"], row, left, len(trace["ref"]) - 1)
+        words = classify(trace["test"][row] - resampled, bright, dark, care)
+        flagged += sum(1 for word in words if word.word // SEGMENT_WORDS in flat)
+    made = sum(1 for candidate in swath.candidates if candidate.row in rows and candidate.word // SEGMENT_WORDS in flat)
+    require(flagged > made + 100, f"swath {new}: offsets left behind flag {flagged} words, {made} expected")
+
+
+def swath_groups(records):
+    """Defect records ahead of each end-of-swath record, in output order."""
+    groups = [[]]
+    for record in records:
+        if record >> 63:
+            groups.append([])
+        else:
+            groups[-1].append(unpack(record))
+    return groups[:-1]
+
+
+def drain_rows(group):
+    return [record for record in group if record["row"] >= 29]
+
+
+def waiting_at(result, swath, edge):
+    """Records of swath that were still in the FIFO at edge."""
+    return [record for delivered, record, kind, owner in result.delivery.records
+            if delivered > edge and (owner == swath or kind == "end" and swath in owner)]
+
+
+@case
+def case_start_at_capture():
+    stimulus = start(RESTART_LIMITS)
+
+    # Swath 0, cut as the drain hands over its last bank of segment 0
+    first = restart_scene(1201, [(1.2, 0.5), (-1.1, -0.6), (0.9, 0.7), (-1.3, 0.4)])
+    for x in (20, 70, 120):
+        first.plant(29, x, 1400)
+    stimulus.swath(SwathCycles(first.test, first.ref))
+    stimulus.idle_until(drain_capture_line(stimulus.last_swath_word, 0))
+
+    # Swath 1, cut as the drain hands over its last bank of segment 3
+    second = restart_scene(1211, [(0.0, 0.0), (0.0, 0.0), (-0.9, 0.6), (1.0, -0.5)], flat=(0, 1))
+    for x in (100, 400, 700, 900):
+        second.plant(29, x, -1400)
+    stimulus.swath(SwathCycles(second.test, second.ref), early=True)
+    stimulus.idle_until(drain_capture_line(stimulus.last_swath_word, 3))
+
+    # Swath 2, abandoned by an extra line start just after its band 1 bank
+    # of segment 1 is complete, and swath 3 started as that bank is handed over
+    third = restart_scene(1221, [(1.1, -0.6), (-1.2, 0.5), (0.0, 0.0), (0.0, 0.0)], flat=(2, 3), rows=33)
+    cycles = SwathCycles(third.test, third.ref)
+    cycles.set_bits(32, 129, TEST_LINE_START | REF_LINE_START)
+    cycles.truncate(32, 129, extra=1)
+    first_line = stimulus.swath(cycles, early=True)
+    stimulus.idle_until(first_line + cycles.index(32, 128) + BANK_EDGES)
+
+    # Swaths that follow an abandoned one need no gap
+    fourth = restart_scene(1231, [(0.0, 0.0), (0.0, 0.0), (0.8, 0.6), (-0.9, -0.4)], flat=(0, 1))
+    stimulus.swath(SwathCycles(fourth.test, fourth.ref), early=True)
+    stimulus.idle(64)
+
+    def check(result):
+        ends = end_records(result.exact)
+        require([(end["flags"], end["rows"]) for end in ends]
+                == [(EARLY_START, 32), (EARLY_START, 32), (LINE_FORMAT, 32), (0, 32)], f"ends {ends}")
+        for new, flat, scene in ((1, (0, 1), first), (2, (2, 3), second), (3, (0, 1), third)):
+            check_restart(result, new, flat, band_offsets(scene, 1))
+        groups = swath_groups(result.exact)
+        for group, words in zip(groups, ({5, 17, 30}, {25, 100, 175, 225})):
+            made = {record["word"] for record in drain_rows(group)}
+            require(words <= made, f"drain records before the cut in words {sorted(made)}")
+    return Case(stimulus, FLAG_EXACT, [check])
+
+
+@case
+def case_start_in_drain():
+    stimulus = start(RESTART_LIMITS)
+    first = restart_scene(1301, [(0.7, -0.4), (-0.8, 0.5), (0.6, 0.6), (-0.7, -0.3)])
+
+    # Drain rows 29 and 30 up to word 115 are made well before the start, the rest never
+    for x in (30, 250, 500, 760, 1000):
+        first.plant(29, x, 1300)
+    for x in (40, 200, 400, 420, 440, 460):
+        first.plant(30, x, -1300)
+    for row, x in ((30, 700), (30, 900), (31, 20), (31, 500)):
+        first.plant(row, x, 1300)
+    stimulus.swath(SwathCycles(first.test, first.ref))
+    end_line = stimulus.last_swath_word
+
+    # Records wait in the FIFO across the start
+    stimulus.idle_until(end_line + 400)
+    second = restart_scene(1311, [(0.0, 0.0), (0.0, 0.0), (0.9, -0.5), (-0.8, 0.6)], flat=(0, 1))
+    stimulus.swath(SwathCycles(second.test, second.ref), early=True)
+    stimulus.set_ready(end_line + 320, end_line + 470, 0)
+    stimulus.idle(64)
+
+    def check(result):
+        ends = end_records(result.exact)
+        require([(end["flags"], end["rows"]) for end in ends] == [(EARLY_START, 32), (0, 32)],
+                f"ends {ends}")
+        groups = swath_groups(result.exact)
+        drain = drain_rows(groups[0])
+        require(len(drain) == 11, f"{len(drain)} drain records before the start")
+        require(ends[0]["accepted"] == len(groups[0]), f"accepted count {ends[0]}")
+        opened = result.stream.swaths[1].start_edge
+        require(len(waiting_at(result, 0, opened)) >= 3, "no record waiting at the start")
+        check_restart(result, 1, (0, 1), band_offsets(first, 1))
+    return Case(stimulus, FLAG_EXACT, [check])
+
+
+@case
+def case_start_while_stalled():
+    stimulus = start(RESTART_LIMITS)
+    still = [[(0.0, 0.0)] * 4]
+
+    # Ready falls in row 12 and rises only after the second swath's status waits
+    first = textured_scene(32, 1401, still, defects=0)
+    first.scatter(20, range(0, 8), range(LINE_PIXELS), low=600)
+    first.scatter(40, range(14, 32), range(LINE_PIXELS), low=600)
+    line = stimulus.swath(SwathCycles(first.test, first.ref))
+    stimulus.ready = 0
+    stimulus.set_ready(line + 12 * LINE_WORDS, len(stimulus), 0)
+    stimulus.idle(SWATH_GAP)
+
+    second = textured_scene(32, 1402, still, defects=0)
+    second.scatter(30, range(0, 32), range(LINE_PIXELS), low=600)
+    stimulus.swath(SwathCycles(second.test, second.ref))
+    stimulus.idle(DRAIN_STEPS + 200)
+    stimulus.ready = 1
+    stimulus.idle(64)
+
+    def check(result):
+        ends = end_records(result.exact)
+        require([(end["flags"], end["rows"]) for end in ends] == [(0, 32), (0, 32)], f"ends {ends}")
+        require(ends[0]["dropped"] > 0, "no record of the first swath dropped")
+        second_swath = result.stream.swaths[1]
+        require(ends[1]["accepted"] == 0 and ends[1]["dropped"] == len(second_swath.candidates),
+                f"second swath {ends[1]}")
+        waiting = waiting_at(result, 0, second_swath.start_edge)
+        require(len(waiting) == 17 and waiting[-1] >> 63, f"{len(waiting)} records waiting at the start")
+    return Case(stimulus, FLAG_EXACT, [check], drops_fixed=True)
+
+
+def fixed_under_delays(result):
+    """The same records, counts included, with the record latency and end delay moved."""
+    stream = result.stream
+    for latency, delay in ((6, 12), (30, 60)):
+        other = deliver(stream.swaths, stream.ready, stream.resets, stream.total_edges, latency, delay)
+        if [record for _, record, _, _ in other.records] != result.exact:
+            return False
+    return True
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -676,7 +897,10 @@ def generate(name, root, verbose=True):
     tail = max(0, last_edge - len(stimulus)) + TAIL_MARGIN
     result = run(stimulus.control, stimulus.test, stimulus.ref, tail)
 
-    if built.flags & FLAG_EXACT:
+    if built.flags & FLAG_EXACT and built.drops_fixed:
+        require(fixed_under_delays(result), f"{name}: FIFO drops depend on the pipeline delays")
+        expected = result.exact
+    elif built.flags & FLAG_EXACT:
         require(result.exact == result.capped, f"{name}: output order depends on the FIFO")
         expected = result.exact
     else:

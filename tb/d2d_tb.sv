@@ -133,10 +133,10 @@ module d2d_tb;
     function automatic void fail(input string reason);
         failures++;
         if (failures == 1) begin
-            first_failure = reason;
+            first_failure = {case_name, ": ", reason};
         end
         if (failures <= MESSAGE_LIMIT) begin
-            $error("%s", reason);
+            $error("%s: %s", case_name, reason);
         end
     endfunction
 
@@ -150,15 +150,12 @@ module d2d_tb;
         return 1'b1;
     endfunction
 
-    function automatic bit load_case();
+    function automatic bit load_case(input string name);
         string folder;
         int    since_end;
 
-        if (!$value$plusargs("test=%s", case_name)) begin
-            fail("no case given, use +test=<case>");
-            return 1'b0;
-        end
-        folder = {"tests/cases/", case_name, "/"};
+        case_name = name;
+        folder    = {"tests/cases/", case_name, "/"};
         if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"})
             || !file_exists({folder, "meta.hex"})) begin
             fail($sformatf("case files missing in %s", folder));
@@ -593,23 +590,40 @@ module d2d_tb;
         end
 
         $display("case %s: %0d records received, %0d expected", case_name, received, expected_count);
-        if (failures == 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL: %0d failures, first: %s", failures, first_failure);
-        end
     endfunction
 
     // ========================================================================
-    // Main sequence
+    // Case list
     // ========================================================================
 
-    initial begin
-        logic [111:0] line;
-        logic [111:0] idle_line;
-        int           total_cycles;
+    string case_list [$];
 
-        failures        = 0;
+    // One run may name several cases, separated by commas
+    function automatic bit split_cases();
+        string text;
+        int    first;
+
+        if (!$value$plusargs("test=%s", text)) begin
+            fail("no case given, use +test=<case>[,<case>...]");
+            return 1'b0;
+        end
+        first = 0;
+        for (int position = 0; position <= text.len(); position++) begin
+            if (position == text.len() || text.getc(position) == ",") begin
+                if (position > first) begin
+                    case_list.push_back(text.substr(first, position - 1));
+                end
+                first = position + 1;
+            end
+        end
+        if (case_list.size() == 0) begin
+            fail("empty case list");
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void clear_state();
         received        = 0;
         expected_index  = 0;
         group_seen      = 0;
@@ -618,6 +632,8 @@ module d2d_tb;
         latency_checked = 0;
         swath_count     = 0;
         released_edges  = 0;
+        in_swath        = 1'b0;
+        parity          = 1'b0;
         measured_pixels = 0;
         measured_cycles = 0;
         swath_lines     = 0;
@@ -636,31 +652,29 @@ module d2d_tb;
                 history_words[seq][slot] = 0;
             end
         end
+    endfunction
 
-        period_ns = period_from_plusargs();
-        if (!load_case()) begin
-            $display("BENCH FAIL: %s", first_failure);
-            $finish;
-        end
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+
+    task automatic run_case(input bit first_case);
+        logic [111:0] line;
+        logic [111:0] idle_line;
+        int           total_cycles;
+
         total_cycles = stimulus_cycles + tail_cycles;
         $display("case %s: %0d cycles, %0d expected records, flags %h, period %0.3f ns", case_name,
                  total_cycles, expected_count, flags, period_ns);
-
-        // Watchdog
-        fork
-            begin
-                #((real'(total_cycles) + 100.0) * period_ns);
-                fail($sformatf("watchdog: case did not finish within %0d cycles", total_cycles + 100));
-                $display("BENCH FAIL: watchdog");
-                $finish;
-            end
-        join_none
 
         // After the stimulus, reset and ready stay as last given and the streams go idle
         idle_line      = '0;
         idle_line[105] = stimulus[stimulus_cycles - 1][105];
         idle_line[106] = stimulus[stimulus_cycles - 1][106];
 
+        if (!first_case) begin
+            #(period_ns / 10.0);
+        end
         drive(stimulus[0]);
         previous_rst_n = stimulus[0][105];
         track_input(stimulus[0], 1);
@@ -678,6 +692,50 @@ module d2d_tb;
         end
 
         finish_case();
+    endtask
+
+    initial begin
+        longint run_cycles;
+
+        failures  = 0;
+        case_name = "";
+        period_ns = period_from_plusargs();
+        if (!split_cases()) begin
+            $display("BENCH FAIL: %s", first_failure);
+            $finish;
+        end
+
+        // Every case is loaded once up front, so that a missing file fails at once
+        run_cycles = 0;
+        foreach (case_list[index]) begin
+            if (!load_case(case_list[index])) begin
+                $display("BENCH FAIL: %s", first_failure);
+                $finish;
+            end
+            run_cycles += longint'(stimulus_cycles) + longint'(tail_cycles) + 64'd100;
+        end
+
+        // Watchdog
+        fork
+            begin
+                #(real'(run_cycles) * period_ns);
+                fail($sformatf("watchdog: run did not finish within %0d cycles", run_cycles));
+                $display("BENCH FAIL: watchdog");
+                $finish;
+            end
+        join_none
+
+        foreach (case_list[index]) begin
+            clear_state();
+            void'(load_case(case_list[index]));
+            run_case(index == 0);
+        end
+
+        if (failures == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d failures, first: %s", failures, first_failure);
+        end
         $finish;
     end
 

@@ -25,11 +25,14 @@ if [ $? -ne 0 ]; then
     exit 1
 fi
 
-# Runs, in the order of the sign-off configuration
+# Runs, in the order of the sign-off configuration. Cases joined by commas
+# run one after another in one simulation.
 if [ $# -gt 0 ]; then
     runs=("$@")
 else
-    runs=(workload idle partial zero_limits fit_cases edges backpressure drain_start protocol reset config fit_slots)
+    runs=(workload idle partial zero_limits fit_cases edges backpressure
+          drain_start,start_at_capture,start_in_drain,start_while_stalled
+          protocol reset config fit_slots)
 fi
 
 failed=0
