@@ -835,7 +835,8 @@ def case_start_in_drain():
         require(len(drain) == 11, f"{len(drain)} drain records before the start")
         require(ends[0]["accepted"] == len(groups[0]), f"accepted count {ends[0]}")
         opened = result.stream.swaths[1].start_edge
-        require(len(waiting_at(result, 0, opened)) >= 3, "no record waiting at the start")
+        waiting = [record for record in waiting_at(result, 0, opened) if not record >> 63]
+        require(len(waiting) >= 4, f"{len(waiting)} records waiting at the start")
         check_restart(result, 1, (0, 1), band_offsets(first, 1))
     return Case(stimulus, FLAG_EXACT, [check])
 
