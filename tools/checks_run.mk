@@ -29,3 +29,34 @@ define run_power_report
 	ACTIVITY_SCOPE=d2d_tb/dut POWER_CASES="$(3)" \
 	$(POWER_TOOL) -no_init -exit -threads $(CHECK_THREADS) checks/power_check.tcl
 endef
+
+# ----------------------------------------------------------------------------
+# Power on the final layout
+# ----------------------------------------------------------------------------
+# Netlists with the layout's delays: $(1) SDF, $(2) scope of the netlist
+sim_delay_options = -sdf max:$(2)=$(1)
+
+# Delay annotation and timing checks of a simulation as plain figures:
+# $(1) log, $(2) figures
+define sim_delay_figures
+	sed -nE -e 's/^\[sdf\] .* cells ([0-9]+)\/([0-9]+) matched.* IOPATH ([0-9]+) \(([0-9]+) applied\).* INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied.* parse errors ([0-9]+).*/sdf_cells \1 \2\nsdf_paths \3 \4\nsdf_wires \5 \6\nsdf_errors \7/p' \
+	    -e 's/^\[tchk\] .*: ([0-9]+) violation.*/timing_violations \1/p' $(1) > $(2)
+endef
+
+# SDF and mean register clock latency of a layout: $(1) DEF, $(2) SPEF, $(3) SDF,
+# $(4) latency file, $(5) log
+define run_power_delays
+	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
+	POWER_DEF=$(abspath $(1)) POWER_SPEF=$(abspath $(2)) POWER_SDF=$(abspath $(3)) POWER_LATENCY=$(abspath $(4)) \
+	$(POWER_TOOL) -no_init -exit -threads $(CHECK_THREADS) checks/power_delays.tcl > $(5) 2>&1 || (tail -20 $(5); exit 1)
+endef
+
+# Power of one case: $(1) case, $(2) DEF, $(3) SPEF, $(4) pin activity, $(5) scope,
+# $(6) figures, $(7) power report, $(8) log
+define run_power_measure
+	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
+	POWER_CASE=$(1) POWER_DEF=$(2) POWER_SPEF=$(3) POWER_SAIF=$(4) POWER_SCOPE=$(5) \
+	POWER_FIGURES=$(6) POWER_REPORT=$(7) \
+	$(POWER_TOOL) -no_init -exit -threads $(CHECK_THREADS) checks/power_measure.tcl > $(8) 2>&1 \
+	    || (grep '^FAIL' $(8) || tail -20 $(8); exit 1)
+endef
