@@ -4,7 +4,7 @@
 
 include tools/equiv.mk
 
-.PHONY: views equiv
+.PHONY: views equiv check-views clock-figures
 
 # The layout may also be a saved copy, given by VIEW_DB, VIEW_DEF and VIEW_GDS
 VIEW_DIR     ?= build/views
@@ -79,6 +79,33 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_lib_rule,$(mode))))
 
 $(VIEW_SDCS): $(VIEW_STEM)_%.sdc: $(VIEW_STEM)_slow_1p08V_125C.spef $(SDC_FILE) $(FLOW_SCRIPTS)/views_sdc.tcl
 	$(call view_session,views_sdc,sdc_$*,$(VIEW_DB),VIEW_MODE=$* VIEW_SDC=$(abspath $(SDC_FILE)))
+
+# ----------------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------------
+# The Liberty views are held to sign-off's port timing of the same layout,
+# from a run of the slack check on the folder that holds VIEW_DEF.
+VIEW_TIMING ?= $(VIEW_DIR)/signoff
+
+$(VIEW_TIMING)/report.json: $(VIEW_DEF)
+	signoff run signoff/d2d.toml --only slack -D layout=$(patsubst %/,%,$(dir $(VIEW_DEF))) -j $(VIEW_THREADS) --out $(VIEW_TIMING)
+
+check-views: $(VIEW_STEM).lef $(VIEW_LIBS) $(VIEW_TIMING)/report.json checks/views_check.py
+	python3 checks/views_check.py --top $(DESIGN_TOP) --lef $(VIEW_STEM).lef --def $(VIEW_DEF) \
+	    --interface $(LANE_MAP) --liberty $(VIEW_LIBS) --timing $(VIEW_TIMING) \
+	    --cell-libraries $(PLATFORM_DIR)/lib
+
+# ----------------------------------------------------------------------------
+# Clock and reset arrivals
+# ----------------------------------------------------------------------------
+VIEW_CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_CLOCKS        := $(patsubst %,$(VIEW_DIR)/clocks_%.txt,$(VIEW_CLOCK_CORNERS))
+
+clock-figures: $(VIEW_CLOCKS)
+	@cat $^
+
+$(VIEW_CLOCKS): $(VIEW_DIR)/clocks_%.txt: $(VIEW_STEM)_%.spef $(SDC_FILE) $(FLOW_SCRIPTS)/views_clocks.tcl
+	$(call view_session,views_clocks,clocks_$*,$(VIEW_DB),VIEW_CORNER=$* VIEW_SDC=$(abspath $(SDC_FILE)))
 
 # ----------------------------------------------------------------------------
 # Equivalence
