@@ -165,12 +165,14 @@ close $extremes
 # ----------------------------------------------------------------------------
 # The synchronized reset leaves the second stage, and rst_n reaches its
 # loads from the pin. Arrivals count from the clock edge at the clk pin.
-proc reset_figures {label from} {
+# The second stage also starts a scan chain, so only the reset pins of its
+# loads are counted.
+proc reset_figures {label from pattern} {
     global figures corner
     set latest ""
     set count 0
     foreach pin [get_fanout -from $from -endpoints_only -flat] {
-        if {[get_property $pin is_port]} continue
+        if {[get_property $pin is_port] || ![string match $pattern [get_full_name $pin]]} continue
         set arrival [data_arrival $pin]
         if {$arrival eq ""} continue
         incr count
@@ -187,8 +189,8 @@ proc reset_figures {label from} {
 
 set second_stage [get_cells u_reset_sync.second_stage*]
 group_figures reset_sync_clock [get_pins -of_objects $second_stage -filter "direction == input && is_clock"]
-reset_figures reset_synced [get_pins -of_objects $second_stage -filter "direction == output"]
-reset_figures reset_pin [get_ports rst_n]
+reset_figures reset_synced [get_pins -of_objects $second_stage -filter "direction == output"] */RESET_B
+reset_figures reset_pin [get_ports rst_n] *
 close $figures
 
 puts [read [open $view_dir/clocks_$corner.txt]]
