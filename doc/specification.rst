@@ -311,6 +311,59 @@ registers. The input side has about 3 ns of slack at the slow corner, so it
 absorbs this skew, and the early clock also eases the SRAMs' long input hold
 times.
 
+The clock tree of the final layout gives the insertion delays in the
+following table. They were measured with ``make clock-figures`` (commit
+``2707dcd``) in the functional mode at the slow and the fast corner, each in
+a session of its own with the parasitics of the hand-off views, on the
+layout of the run record "Hand-off views of the final layout". The latency
+of a clock pin is taken midway between its early and its late arrival, as
+sign-off takes it, and is given as minimum, mean and maximum. Port
+registers capture the stream inputs and ``defect_ready`` or drive the
+defect outputs.
+
+========================== ====== ===================== ========= ===================== =========
+Clock pins                 Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
+========================== ====== ===================== ========= ===================== =========
+SRAM clocks (``A_CLK``)    11     1.596, 1.674, 1.846   0.250     0.679, 0.719, 0.799   0.120
+Port registers             178    2.034, 2.160, 2.228   0.194     0.867, 0.930, 0.968   0.101
+Other registers            21,140 2.016, 2.155, 3.139   1.123     0.863, 0.925, 1.282   0.419
+SRAM read capture          528    2.138, 2.407, 3.139   1.002     0.914, 1.013, 1.282   0.369
+Other, without capture     20,612 2.016, 2.149, 2.571   0.554     0.863, 0.923, 1.080   0.217
+All registers              21,318 2.016, 2.155, 3.139   1.123     0.863, 0.925, 1.282   0.419
+========================== ====== ===================== ========= ===================== =========
+
+The SRAM clock pins lead the mean register by 0.481 ns at the slow corner,
+against the designed advance of 0.5 ns (``sram_clock_advance`` in the
+layout settings), and the read capture registers by 0.733 ns, because those
+are clocked later than the mean. At the fast corner the lead is 0.206 ns,
+because the SRAM taps are fitted at the slow corner and every delay
+shrinks.
+
+The synchronized reset reaches the last of its 1,548 reset pins 6.062 ns
+after the clock edge at ``clk`` at the slow corner (2.471 ns at the fast
+corner). The second synchronizer stage is clocked at 2.145 ns, so 3.92 ns pass
+from its clock pin to the last reset pin, and the recovery check at the
+next edge is met by 1.92 ns at sign-off. ``rst_n`` reaches its three loads (both synchronizer
+stages and the scan bypass multiplexer) by 3.778 ns (1.592 ns at the fast
+corner). Its input delay counts from the mean clock arrival, so about
+1.6 ns of this is wire and buffers from the pin, against the bound of 6 ns.
+
+Sign-off reports as clock skew the spread between the earliest and the
+latest register clock pin, each latency taken midway as above, at the mode
+and corner where it is largest. It leaves out the SRAM clock pins and the
+clock gates, so the designed SRAM advance is not part of it. The 0.644 ns
+of the whole sign-off run on the earlier final layout is therefore a spread
+among registers. That layout was not measured by group. On the layout
+measured here sign-off reports 1.176 ns (1.123 ns with the views'
+parasitics). The latest 32 pins are read capture registers of
+``reference_slot[5]`` (2.83 to 3.14 ns), whose gated clock branch reaches
+their band from the far side of the SRAM. Without the 528 read capture
+registers the registers spread by 0.554 ns, and the latest of those are
+registers whose clock the ECO delays through one or two buffers to give
+their logic more time (302 registers, up to 2.571 ns). The port registers
+lie within 0.138 ns of the mean at every corner at sign-off, against its
+bound of 0.5 ns.
+
 Clock gating is in two levels. Unit gates cut the clock of a unit or of a
 correlator segment bank that has no work. Below them, every pipeline and state
 register has a valid-qualified enable that synthesis turns into leaf gates.
