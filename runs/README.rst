@@ -47,6 +47,7 @@ Clock leaf buffers    ECO              0.177      0.00       0.036      232     
 Control, 4 threads    global route     0.002      0.00       0.100      232           n/r   2,684,811     ``chain_ends.rst``
 Reset chain ends A    ECO              -1.722     -185.04    0.032      158           0     2,672,927     ``chain_ends.rst``
 Reset chain ends B    global route     -0.357     -1.90      0.100      350           n/r   2,697,106     ``chain_ends.rst``
+Sign-off, views copy  final            -0.124     -0.33      0.006      70            0     2,709,122     ``views.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -60,7 +61,9 @@ netlist, and the later ones the 131,132-cell netlist of the frozen RTL.
 
 ``floorplan_check.rst`` records the floorplan check, its first failures and
 its run on a deliberately damaged layout, and ``flow_check.rst`` the same
-for the check of the routed layout.
+for the check of the routed layout. ``views.rst`` records the hand-off
+views read back against the layout and sign-off's port timing, with the
+run on a damaged abstract, and the clock and reset arrivals by group.
 
 3 Continuous integration
 ------------------------

@@ -66,10 +66,13 @@ check, the early sign-off run on the placed design, and the equivalence of
 the routed netlist with the RTL.
 
 Other targets: `make synth`, `make final` (routed database, DEF and GDS),
-`make views` (GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC
-per mode), `make checks` (the project's own checks), `make equiv` and
-`make signoff` (the final layout, the views, the whole sign-off run and the
-own checks). There is one level, so the flat timing of a hierarchy does not
+`make views` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per
+corner and SDC per mode, from `VIEW_DB` and `VIEW_GDS`, which may name a
+saved copy), `make check-views` (the views read back against the layout and
+sign-off's port timing), `make clock-figures` (clock insertion delay, skew
+and reset arrival by group), `make checks` (the project's own checks),
+`make equiv` and `make signoff` (the final layout, the views, the whole
+sign-off run and the own checks). There is one level, so the flat timing of a hierarchy does not
 apply.
 
 ## Contents
