@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 from netlist import Library, Netlist, is_buffer, is_inverter
@@ -23,6 +24,18 @@ netlist = Netlist(arguments.netlist, library, arguments.top)
 # ----------------------------------------------------------------------------
 # Next scan input or scan output port
 # ----------------------------------------------------------------------------
+# The port, through any buffers, that drives a net
+def source_port(net):
+    while net not in netlist.ports:
+        if net not in netlist.driver:
+            return None
+        instance, pin = netlist.driver[net]
+        if not is_buffer(netlist.cells[instance]):
+            return None
+        net = netlist.net(instance, "A")
+    return net
+
+
 # Repair may put buffers and inverters between a flop and the next scan
 # input, so the search follows them and counts the inversions.
 def next_stage(net, chain):
@@ -44,6 +57,10 @@ def next_stage(net, chain):
                 pending.append((netlist.net(instance, "X"), inversions))
             elif is_inverter(cell) and pin == "A":
                 pending.append((netlist.net(instance, "Y"), inversions + 1))
+            elif re.match(r'sg13g2_and2_\d+$', cell) and pin == "A" \
+                    and source_port(netlist.net(instance, "B")) == "scan_mode":
+                # The scan output gate passes the chain in scan mode
+                pending.append((netlist.net(instance, "X"), inversions))
     return found
 
 

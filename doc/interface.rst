@@ -97,6 +97,11 @@ clears the offsets, abandons any swath in progress without an end-of-swath
 record and sets the swath sequence bit to 0. When ``scan_mode`` is high the
 synchronizer is bypassed and ``rst_n`` acts directly.
 
+``scan_out[15:0]`` are low whenever ``scan_mode`` is low, also during and
+after reset. With ``scan_mode`` high each ``scan_out`` shows the last
+flip-flop of its chain, whose value is undefined until the chain has been
+shifted in, because the chains end on registers without reset.
+
 4 Stream protocol
 =================
 

@@ -371,7 +371,14 @@ The ``clock_gate`` wrapper instantiates ``sg13g2_slgcp_1`` with ``scan_en``
 as its test enable. At least 95% of flip-flops sit behind a gate.
 
 Scan is full scan in 16 chains, stitched after placement by location.
-``scan_out`` is tied low in the RTL and driven by the chains in the layout.
+``scan_out`` is tied low in the RTL. In the layout each chain reaches its
+pin through an AND gate with ``scan_mode``, placed beside the chain's last
+flip-flop, so the pin stays low in functional operation as in the RTL and
+the functional net of that flip-flop carries one gate input more. The
+chains end on registers without reset. The gate was chosen over ending each
+chain on a reset register because it keeps the pin's value independent of
+which register ends a chain and leaves the location order of the chains
+as it is.
 
 10 Floorplan and power plan
 ===========================
