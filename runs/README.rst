@@ -48,6 +48,7 @@ Control, 4 threads    global route     0.002      0.00       0.100      232     
 Reset chain ends A    ECO              -1.722     -185.04    0.032      158           0     2,672,927     ``chain_ends.rst``
 Reset chain ends B    global route     -0.357     -1.90      0.100      350           n/r   2,697,106     ``chain_ends.rst``
 Sign-off, views copy  final            -0.124     -0.33      0.006      70            0     2,709,122     ``views.rst``
+Swath start cases     RTL mutants      n/r        n/r        n/r        n/r           n/r   n/r           ``mutants.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -64,6 +65,9 @@ its run on a deliberately damaged layout, and ``flow_check.rst`` the same
 for the check of the routed layout. ``views.rst`` records the hand-off
 views read back against the layout and sign-off's port timing, with the
 run on a damaged abstract, and the clock and reset arrivals by group.
+``mutants.rst`` records the sign-off mutation check on the RTL, with the
+swath start cases written against its survivors, so its row in the table
+holds no layout figure.
 
 3 Continuous integration
 ------------------------
