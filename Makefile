@@ -209,4 +209,5 @@ clean-flow:
 # ----------------------------------------------------------------------------
 -include flow/views.mk
 -include checks/checks.mk
+-include checks/power.mk
 -include ci.mk
