@@ -11,72 +11,307 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # ----------------------------------------------------------------------------
-# Reset synchronizer
+# Constant and reset nets
 # ----------------------------------------------------------------------------
-# The synchronized reset reaches about 1,500 registers over the whole die,
-# and its buffer tree is built from wherever the synchronizer stands. The
-# placer leaves it by the reset pin on the west edge, so both stages and
-# the gates behind them are moved to the middle of the reset loads, side by
-# side. The pin keeps a bound of several nanoseconds to the synchronizer.
-set reset_cells {}
-foreach inst [$block getInsts] {
-    if {[string match $synchronizer_second [$inst getName]]} {
-        lappend reset_cells $inst
-    }
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Reset pins reached from the second stage through any gates and buffers;
-# the gates right behind the second stage move with it
-set reset_pins {}
-set frontier $reset_cells
-set seen [dict create]
-for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach inst $frontier {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                set cell [$load getInst]
-                if {[$load isOutputSignal] || [dict exists $seen [$cell getName]]} continue
-                if {[[$cell getMaster] isSequential]} {
-                    if {[[$load getMTerm] getName] eq "RESET_B"} {
-                        lappend reset_pins $load
-                    }
-                    continue
-                }
-                dict set seen [$cell getName] 1
-                lappend next $cell
-                if {$depth == 0} {
-                    lappend reset_cells $cell
-                }
+# Buffers and inverters below a net, and the pins that they lead to with
+# the number of inversions on the way
+proc tree_below {net} {
+    set buffers {}
+    set leaves {}
+    set frontier [list [list $net 0]]
+    while {[llength $frontier]} {
+        lassign [lindex $frontier 0] net inversions
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend leaves [list $iterm $inversions]
+                continue
+            }
+            lappend buffers $inst
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+            if {[$output getNet] ne "NULL"} {
+                lappend frontier [list [$output getNet] [expr {$inversions + [string match sg13g2_inv_* $master]}]]
             }
         }
     }
-    set frontier $next
+    list $buffers $leaves
 }
 
-if {[llength $reset_pins] > $reset_fanout_min} {
-    set x 0.0
-    set y 0.0
-    foreach iterm $reset_pins {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+# Removes a buffer tree and returns its pins as {iterm x y inverted}
+proc flatten_tree {net} {
+    lassign [tree_below $net] buffers leaves
+    set pins {}
+    foreach leaf $leaves {
+        lassign $leaf iterm inversions
+        $iterm disconnect
+        lappend pins [list $iterm {*}[pin_location $iterm] [expr {$inversions % 2}]]
     }
-    set x [expr {round($x / [llength $reset_pins])}]
-    set y [expr {round($y / [llength $reset_pins])}]
-    foreach inst [$block getInsts] {
-        if {[string match $synchronizer_first [$inst getName]]} {
-            lappend reset_cells $inst
+    foreach inst $buffers {
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach output $outputs {
+            odb::dbNet_destroy $output
         }
     }
-    foreach inst $reset_cells {
-        $inst setLocation $x $y
-    }
-    detailed_placement
-    puts [format "reset: %d cells moved to %.0f %.0f um, by %d reset pins" \
-        [llength $reset_cells] [microns $x] [microns $y] [llength $reset_pins]]
+    list $pins [llength $buffers]
 }
+
+# Groups of at most $limit items {object x y}, each within a box of
+# $span half-perimeter, halved across the longer side of their box with
+# group counts kept in proportion
+proc split_by_location {items limit {span 1e12}} {
+    set count [llength $items]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $limit && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set split [expr {round(double($count) * ($groups / 2) / $groups)}]
+    concat [split_by_location [lrange $sorted 0 [expr {$split - 1}]] $limit $span] \
+        [split_by_location [lrange $sorted $split end] $limit $span]
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    list [expr {round($x / [llength $items])}] [expr {round($y / [llength $items])}]
+}
+
+proc place_new {master name x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis ties each constant through one cell and a buffer tree that runs
+# across the block. Each group of neighbouring tied pins gets its own tie
+# cell instead, so that no tie net leaves its neighbourhood.
+set tie_pins [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+set tie_buffers 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {[dict exists $tie_pins [[$inst getMaster] getName]]} {
+        lappend ties $inst
+    }
+}
+foreach inst $ties {
+    set master [[$inst getMaster] getName]
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [flatten_tree $net] pins buffers
+    set opposite [expr {$master eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+    foreach pin $pins {
+        dict lappend tie_pins [expr {[lindex $pin 3] ? $opposite : $master}] $pin
+    }
+    incr tie_buffers $buffers
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+set tie_report [open $report_dir/tie_cells.txt w]
+puts $tie_report [format "%-14s %6s %6s %12s" cell pins cells "longest um"]
+set tie_count 0
+dict for {master pins} $tie_pins {
+    set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set longest 0.0
+    set groups [split_by_location $pins $tie_fanout_max [expr {round($tie_span_max * $dbu)}]]
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set name "tie_${tie_count}"
+        set tie [place_new $master $name $x $y]
+        set net [odb::dbNet_create $block $name]
+        [$tie findITerm $output] connect $net
+        set xs [lmap pin $group {lindex $pin 1}]
+        set ys [lmap pin $group {lindex $pin 2}]
+        lappend xs $x
+        lappend ys $y
+        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set longest [expr {max($longest, $span)}]
+        foreach pin $group {
+            [lindex $pin 0] connect $net
+        }
+        incr tie_count
+    }
+    puts $tie_report [format "%-14s %6d %6d %12.1f" $master [llength $pins] [llength $groups] $longest]
+}
+close $tie_report
+global_connect
+puts "tie cells: $tie_buffers buffers of the tie trees removed, $tie_count tie cells placed"
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# The synchronized reset leaves the bypass multiplexer behind the second
+# stage. Synthesis buffers it as a deep chain, whose recovery timing moves
+# by a nanosecond on small changes, so it is rebuilt here as a planned tree:
+# the synchronizer stands at the middle of its loads, each leaf buffer
+# serves up to $reset_leaf_fanout reset pins within $reset_leaf_span_max
+# of half-perimeter, each branch
+# buffer up to $reset_branch_fanout buffers of the level below, and one root
+# buffer by the multiplexer drives the top level. The tree is fixed before
+# timing repair, which may not change it.
+foreach inst [$block getInsts] {
+    if {[string match $synchronizer_first [$inst getName]]} {
+        set first_stage $inst
+    } elseif {[string match $synchronizer_second [$inst getName]]} {
+        set second_stage $inst
+    }
+}
+set bypass ""
+foreach iterm [[[$second_stage findITerm Q] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        set bypass [$iterm getInst]
+    }
+}
+if {$bypass eq ""} {
+    error "reset tree: no bypass gate behind [$second_stage getName]"
+}
+set reset_net [[output_iterm $bypass] getNet]
+lassign [flatten_tree $reset_net] reset_pins synthesis_buffers
+foreach pin $reset_pins {
+    if {[lindex $pin 3]} {
+        error "reset tree: [[[lindex $pin 0] getInst] getName] takes the inverted reset"
+    }
+}
+
+lassign [centroid $reset_pins] reset_x reset_y
+foreach inst [list $first_stage $second_stage $bypass] {
+    $inst setLocation $reset_x $reset_y
+}
+
+set level_items $reset_pins
+set level 0
+set tree_nets {}
+set tree_insts {}
+set level_report {}
+while {[llength $level_items] > 1} {
+    if {$level == 0} {
+        set groups [split_by_location $level_items $reset_leaf_fanout [expr {round($reset_leaf_span_max * $dbu)}]]
+    } else {
+        set groups [split_by_location $level_items $reset_branch_fanout]
+    }
+    set master [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]
+    if {[llength $groups] == 1} {
+        # The root buffer stands by the multiplexer
+        set master $reset_root_buffer
+        set groups [list $level_items]
+    }
+    set next_items {}
+    set index 0
+    foreach group $groups {
+        if {[llength $groups] == 1} {
+            lassign [list $reset_x $reset_y] x y
+        } else {
+            lassign [centroid $group] x y
+        }
+        set name "reset_tree_${level}_${index}"
+        set buffer [place_new $master $name $x $y]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm X] connect $net
+        foreach item $group {
+            [lindex $item 0] connect $net
+        }
+        lappend next_items [list [$buffer findITerm A] $x $y]
+        lappend tree_nets $net
+        lappend tree_insts $buffer
+        incr index
+    }
+    lappend level_report [list $level $master [llength $groups] [llength $level_items]]
+    set level_items $next_items
+    incr level
+}
+[lindex $level_items 0 0] connect $reset_net
+lappend tree_nets $reset_net
+global_connect
+detailed_placement
+
+# The upper levels run for hundreds of microns beside busy signal wires,
+# and a glitch there would reset registers, so they are routed at double
+# spacing.
+create_ndr -name reset_spacing -spacing *2
+foreach net $tree_nets {
+    set_dont_touch [get_nets [$net getName]]
+    if {[regexp {^reset_tree_(\d+)_} [$net getName] -> level] && $level < $reset_spaced_level} continue
+    assign_ndr -ndr reset_spacing -net [$net getName]
+}
+foreach inst [concat $tree_insts [list $first_stage $second_stage $bypass]] {
+    set_dont_touch [get_cells [$inst getName]]
+}
+puts [format "reset tree: %d pins, %d buffers of synthesis removed, synchronizer at %.0f %.0f um" \
+    [llength $reset_pins] $synthesis_buffers [microns $reset_x] [microns $reset_y]]
+foreach entry $level_report {
+    lassign $entry level master buffers loads
+    puts [format "reset tree: level %d, %4d %s driving %4d loads" $level $buffers $master $loads]
+}
+
+# The reset pin reaches the synchronizer across the block through evenly
+# spaced repeaters on the straight way, so that its bound does not hang on
+# what repair builds.
+set pin_net [[$block findBTerm rst_n] getNet]
+set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set repeaters [expr {int(ceil(double(abs($reset_x - $pin_x) + abs($reset_y - $pin_y))
+    / ($reset_repeater_gap * $dbu))) - 1}]
+set pin_loads [lmap iterm [$pin_net getITerms] {set iterm}]
+set driven $pin_net
+set repeater_nets {}
+for {set index 0} {$index < $repeaters} {incr index} {
+    set share [expr {double($index + 1) / ($repeaters + 1)}]
+    set repeater [place_new $reset_repeater "reset_pin_repeater_$index" \
+        [expr {round($pin_x + $share * ($reset_x - $pin_x))}] [expr {round($pin_y + $share * ($reset_y - $pin_y))}]]
+    [$repeater findITerm A] connect $driven
+    set driven [odb::dbNet_create $block "reset_pin_$index"]
+    [$repeater findITerm X] connect $driven
+    lappend repeater_nets $driven
+    set_dont_touch [get_cells [$repeater getName]]
+}
+foreach iterm $pin_loads {
+    $iterm disconnect
+    $iterm connect $driven
+}
+foreach net $repeater_nets {
+    set_dont_touch [get_nets [$net getName]]
+    assign_ndr -ndr reset_spacing -net [$net getName]
+}
+global_connect
+detailed_placement
+puts "reset tree: $repeaters repeaters from the reset pin to the synchronizer"
 
 # ----------------------------------------------------------------------------
 # Port buffers

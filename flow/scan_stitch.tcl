@@ -55,6 +55,7 @@ proc remove_dangling {} {
 # Scan enable
 # ----------------------------------------------------------------------------
 set scan_enable [port_net scan_en]
+set scan_mode   [port_net scan_mode]
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} {
@@ -136,12 +137,23 @@ foreach order $chains {
         }
     }
 
-    # The scan output port leaves its tie cell for the last flop
+    # The scan output leaves its tie cell for a gate that passes the last
+    # flop only in scan mode. The chains end on flops without reset, so in
+    # functional operation the port stays low, as the RTL ties it, and the
+    # last flop's own net carries one more gate input, placed beside it.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     if {[$out_port getNet] ne "NULL"} {
         $out_port disconnect
     }
-    $out_port connect $previous
+    lassign [centre [lindex $order end]] x y
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$gate findITerm X] connect $out_net
+    $out_port connect $out_net
 
     puts $report [format "%-6d %8d  %-50s %s" $chain [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
@@ -149,6 +161,7 @@ foreach order $chains {
 }
 close $report
 
+global_connect
 puts "scan stitching: [remove_dangling] tie cells and buffers removed"
 puts "scan stitching: [llength $flops] flops in $scan_chain_count chains"
 

@@ -86,6 +86,7 @@ set scan_cell_map {
 }
 set scan_chain_count    16
 set clock_gate_master   sg13g2_slgcp_1
+set scan_out_gate       sg13g2_and2_1
 set synchronizer_first  {*u_reset_sync*first_stage*}
 set synchronizer_second {*u_reset_sync*second_stage*}
 
@@ -108,7 +109,18 @@ set placement_density   0.70
 set placement_seed      1
 set utilization_max     0.85
 set port_buffer         sg13g2_buf_2
-set reset_fanout_min    100
+
+# Local tie cells, and the planned reset tree from the leaves up
+set tie_fanout_max      8
+set tie_span_max        100.0
+set reset_leaf_fanout   8
+set reset_leaf_span_max 150.0
+set reset_branch_fanout 4
+set reset_tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set reset_root_buffer   sg13g2_buf_16
+set reset_spaced_level  2
+set reset_repeater      sg13g2_buf_8
+set reset_repeater_gap  400.0
 
 # Global-route capacity kept back, read by placement and routing alike
 set layer_adjustment {
@@ -158,15 +170,19 @@ set antenna_margin      10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules    $platform_dir/rcx_patterns.rules
 
+# Sign-off reads the slow corner with the rules' capacitance 12% higher and
+# the fast corner with it 12% lower
+set extraction_capacitance_scale {slow 1.12 fast 0.88}
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 set eco_rounds          1
-set eco_setup_margin    0.35
+set eco_setup_margin    0.05
 set eco_hold_margin     0.02
 set eco_load_margin     10
 set skew_buffer         sg13g2_buf_2
 set skew_room           0.25
 set skew_passes         2
-set clock_leaf_wire_max 1000.0
+set clock_leaf_wire_max 400.0
 set clock_leaf_buffer   sg13g2_buf_8
