@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(BUILD)/synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan place placed-def images cts route detail-route eco final \
-    check-floorplan check-flow early-signoff ci-flow clean-flow
+    check-floorplan check-flow timing-agreement early-signoff ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 all: final
@@ -182,10 +182,20 @@ check-floorplan: $(BUILD)/placed.def
 # Items that signoff/pending lists are reported as open and pass.
 check-flow: $(BUILD)/final.def checks/flow_check.tcl signoff/pending
 	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
-	CHECK_DEF=$(abspath $<) CHECK_SPEF=$(abspath $(FLOW_REPORTS))/eco.spef \
+	CHECK_DEF=$(abspath $<) CHECK_SPEF=$(abspath $(FLOW_REPORTS))/eco \
 	CHECK_DRC=$(abspath $(FLOW_REPORTS))/eco.drc.rpt CHECK_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	PENDING=$(abspath signoff/pending) \
 	$(IMAGE_TOOL) -no_init -exit checks/flow_check.tcl 2>&1 | tee $(FLOW_LOGS)/flow_check.log; \
+	exit $${PIPESTATUS[0]}
+
+# Slack of the flow's own timing against a sign-off run on the same layout,
+# at the worst endpoints of each side
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN_TOP)/timing/func
+
+timing-agreement: $(BUILD)/final.odb checks/timing_agreement.tcl
+	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
+	CHECK_DB=$(abspath $<) CHECK_SPEF=$(abspath $(FLOW_REPORTS))/eco SIGNOFF_TIMING=$(abspath $(SIGNOFF_TIMING)) \
+	$(PNR_TOOL) -exit checks/timing_agreement.tcl 2>&1 | tee $(FLOW_LOGS)/timing_agreement.log; \
 	exit $${PIPESTATUS[0]}
 
 # Constraints of every sign-off mode on the placed layout

@@ -73,12 +73,14 @@ set SIGNOFF_MODE func
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
 source $wire_rc_script
-if {[file exists $::env(CHECK_SPEF)]} {
-    foreach corner [dict keys $corner_libs] {
-        read_spef -corner $corner $::env(CHECK_SPEF)
+# Each corner's parasitics are those of the ECO's last extraction
+foreach corner [dict keys $corner_libs] {
+    set spef $::env(CHECK_SPEF)_$corner.spef
+    if {![file exists $spef]} {
+        puts "FAIL parasitics: no file $spef"
+        exit 1
     }
-} else {
-    puts "note: no parasitics in $::env(CHECK_SPEF), wires are not timed"
+    read_spef -corner $corner $spef
 }
 
 # ----------------------------------------------------------------------------

@@ -102,13 +102,54 @@ proc plan_sram_clock {} {
     set_clock_latency [expr {-$::sram_clock_advance}] [get_pins */A_CLK]
 }
 
-# Parasitics of the routed wires, for both corners
+# Via resistances of the technology LEF, which the wire estimates replace
+proc lef_cut_resistances {} {
+    set file [open $::tech_lef]
+    set resistances [dict create]
+    set layer ""
+    set cut 0
+    foreach line [split [read $file] \n] {
+        set line [regsub {#.*} $line {}]
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        }
+    }
+    close $file
+    return $resistances
+}
+
+# Parasitics of the routed wires, extracted as sign-off extracts them: vias
+# at the technology's resistance, and the capacitance of the rules scaled
+# for each corner. The typical file is the rules' own.
 proc read_extraction {} {
+    dict for {layer ohms} [lef_cut_resistances] {
+        [$::tech findLayer $layer] setResistance $ohms
+    }
     set spef $::report_dir/$::stage.spef
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $spef
-    dict for {corner libs} $::corner_libs {
-        read_spef -corner $corner $spef
+    dict for {corner scale} $::extraction_capacitance_scale {
+        set corner_spef [file rootname $spef]_$corner.spef
+        set source [open $spef]
+        set target [open $corner_spef w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+([0-9.]+)\s+(\S+)} $line -> value unit]} {
+                puts $target "*C_UNIT [expr {$value * $scale}] $unit"
+                break
+            }
+            puts $target $line
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        read_spef -corner $corner $corner_spef
     }
 }
 

@@ -18,14 +18,13 @@ puts [format "eco: before repair setup %.3f ns, hold %.3f ns" $setup_before $hol
 # ----------------------------------------------------------------------------
 # Useful skew and load margins
 # ----------------------------------------------------------------------------
-# Sign-off extracts the slow corner with the maximum RC, about 11% over the
-# rules read here, and read 0.18 ns less setup slack than this stage and
-# one load 1.5% over its limit. The stage therefore aims at a setup margin
-# and keeps a margin on loads and slews.
+# The extraction follows sign-off's, so the stage aims at a small setup
+# margin. Loads and slews keep a margin, because sign-off once found one
+# load 1.5% over its limit.
 #
 # A register that misses setup on its logic alone, while its own outputs
-# and its hold have room, takes its clock through one buffer more in each
-# pass. The worst of these lie in the resampler's products, whose clock
+# and the hold of both its inputs have room, takes its clock through one
+# buffer more in each pass. The worst of these lie in the resampler's products, whose clock
 # comes about 0.25 ns earlier than that of the select registers that start
 # them.
 proc delay_late_clocks {} {
@@ -37,9 +36,14 @@ proc delay_late_clocks {} {
         if {![regsub {/D$} $end_name {} register]} continue
         set output_slack [get_property [get_pins $register/Q] slack_max]
         set hold_slack [get_property [get_pins $end_name] slack_min]
-        if {$output_slack < $::skew_room || $hold_slack < $::skew_room} continue
+        set shift_hold_slack [get_property [get_pins $register/SCD] slack_min]
+        if {$output_slack < $::skew_room || $hold_slack < $::skew_room || $shift_hold_slack < $::skew_room} continue
+
+        # The buffer stands at its register, so that its wire adds no delay
+        set box [[sta::sta_to_db_inst [lindex [get_cells $register] 0]] getBBox]
         set index [incr ::skew_buffers]
         insert_buffer -buffer_cell $::skew_buffer -load_pins [list $register/CLK] \
+            -location [list [microns [$box xMin]] [microns [$box yMin]]] \
             -buffer_name skew_buffer_$index -net_name skew_clock_$index
         lappend delayed $register
     }
