@@ -215,6 +215,29 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Datasheet tables
+# ----------------------------------------------------------------------------
+# The integration notes include the pin, supply and scan chain tables of a
+# layout. Each table is written only when every pin and chain checks out.
+PIN_TABLE_DEF      ?= $(BUILD)/final.def
+CHAIN_TABLE_REPORT ?= $(dir $(PIN_TABLE_DEF))reports/scan_chains.txt
+SCAN_CHAIN_COUNT   := $(shell awk '$$1 == "set" && $$2 == "scan_chain_count" { print $$3 }' $(FLOW_SCRIPTS)/settings.tcl)
+
+.PHONY: datasheet-tables pin-table chain-table
+
+datasheet-tables: pin-table chain-table
+
+# Phony on purpose, so that a missing DEF fails here and never starts the flow
+pin-table:
+	python3 checks/pin_table.py --def $(PIN_TABLE_DEF) --interface $(LANE_MAP) \
+	    --output doc/pin_table.rst --supply-output doc/supply_pins.rst \
+	    --command "make pin-table PIN_TABLE_DEF=$(PIN_TABLE_DEF)"
+
+chain-table:
+	python3 checks/chain_table.py --chains $(CHAIN_TABLE_REPORT) --count $(SCAN_CHAIN_COUNT) \
+	    --output doc/scan_chains.rst --command "make chain-table CHAIN_TABLE_REPORT=$(CHAIN_TABLE_REPORT)"
+
+# ----------------------------------------------------------------------------
 # Hand-off views, own checks and continuous integration
 # ----------------------------------------------------------------------------
 -include flow/views.mk

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. integration.rst  Notes for chip integration of the d2d macro
+.. integration.rst  Datasheet for chip integration of the d2d macro
 .. ============================================================================
 
 =================================
@@ -9,51 +9,271 @@ Uelzen-D2D integration notes
 1 Placement in the chip
 =======================
 
-``d2d`` is a hard macro whose south edge abuts the receiver. Every pixel,
-marker and defect pin is on the south edge in the receiver's lane order
-(interface specification, section 2), and clock, reset and scan pins are on
-the west edge. The block uses Metal1 to Metal5 for signals and Metal5 and
-TopMetal1 for its grid, with supply pins on TopMetal1. TopMetal2 is free for
-the chip's own grid and routing, which joins the block's TopMetal1 pins.
+``d2d`` is a flat hard macro of 3,083.04 um by 1,561.14 um in IHP SG13G2.
+Its south edge abuts the receiver. Every pixel, marker and defect pin is
+placed on the south edge on Metal2 in the receiver's lane order, and the
+clock, reset and scan pins are placed on the west edge on Metal3. The block
+routes its signals on Metal1 to Metal5 and its supply grid on Metal5 and
+TopMetal1, with the supply pins on TopMetal1. TopMetal2 carries no shape of
+the block and is free for the chip's own grid and routing over the whole
+macro.
 
-2 Obligations of the receiver
+The abstract blocks Metal1 to TopMetal1 over the whole die, pin shapes
+included, so the chip reaches each signal pin from outside the die edge.
+
+2 Signal pins
+=============
+
+The signal pins are listed in the following table, south edge from west to
+east in the receiver's lane order (interface specification, section 2), then
+west edge from north to south. Positions are the centres of the pin shapes,
+measured from the lower left corner of the die.
+
+.. include:: pin_table.rst
+
+The table is written by ``make pin-table`` from the layout's DEF
+(``PIN_TABLE_DEF``, the flow's final DEF by default). The script checks every
+pin against the port table and the lane map of the interface specification,
+and writes nothing if a port is missing, lies on another edge, is out of
+order or has the wrong direction.
+
+3 Power
+=======
+
+3.1 Supply pins
+---------------
+
+The block has one supply (``VDD``, 1.2 V nominal) and one ground (``VSS``).
+Both are brought out as TopMetal1 straps that run north to south over the
+full core height, as listed in the following table.
+
+.. include:: supply_pins.rst
+
+The chip's grid joins the straps from TopMetal2. Every strap of both nets
+must be connected, because the block's IR drop was computed with each strap
+held at the supply. Inside the block the straps feed the Metal1 rails of the
+standard cells and, through Metal5 straps, the Metal4 supply pins of the
+SRAMs (block specification, section 10.3).
+
+3.2 IR drop and power
+---------------------
+
+The block's share of the chip's static IR-drop budget is 3% of the supply
+per net. The figures in the following table are taken from the whole
+sign-off run on the final layout of commit ``ade7cbc`` (run record "Sign-off
+run on the final layout", section 1), and are to be replaced by those of the
+next whole run.
+
+=============================== ==================== ===============================
+Item                            Limit                Measured, run ``ade7cbc``
+=============================== ==================== ===============================
+Static IR drop, each supply     3% (36 mV)           0.33% (3.9 mV)
+Power, typical corner           none                 279.8 mW, 52.1 mW in the SRAMs
+=============================== ==================== ===============================
+
+Sign-off limits a chip's drop to 5% of the supply by default. Within that
+limit the chip's grid from its pads to the block's straps has 2% by the
+block's allotment, or up to 4.67% against the measured drop, because the
+two drops add.
+
+4 Clock
+=======
+
+``clk`` runs at 160 MHz (6.25 ns) in functional operation and at up to
+25 MHz (40 ns) in scan shift. The block was closed with the uncertainty and
+derate in the following table, in both modes. The jitter of the chip's
+clock at ``clk`` must stay within the setup uncertainty, because the block
+holds no other margin for it.
+
+=============================== ==================
+Item                            Value
+=============================== ==================
+Setup uncertainty               0.19 ns
+Hold uncertainty                0.05 ns
+Derate of cells and nets        5% early and late
+=============================== ==================
+
+The block's own clock tree gives the insertion delays and skews in the
+following table, as minimum, mean and maximum latency from ``clk``. They
+were measured with ``make clock-figures`` at commit ``2707dcd`` on the layout
+of the run record "Hand-off views of the final layout", and the block
+specification, section 9, gives them by group with their causes.
+
+======================== ====== ===================== ========= ===================== =========
+Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
+======================== ====== ===================== ========= ===================== =========
+All registers            21,318 2.016, 2.155, 3.139   1.123     0.863, 0.925, 1.282   0.419
+Port registers           178    2.034, 2.160, 2.228   0.194     0.867, 0.930, 0.968   0.101
+SRAM clocks              11     1.596, 1.674, 1.846   0.250     0.679, 0.719, 0.799   0.120
+======================== ====== ===================== ========= ===================== =========
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers. The chip's clock tree must therefore treat the block's
+mean insertion delay (2.155 ns slow, 0.925 ns fast) as the latency of
+``clk``, as the Liberty views do. The port registers lie within 0.138 ns of
+the mean at every corner. The SRAM clocks are fed about 0.5 ns ahead of the
+registers on purpose, and sign-off's clock skew leaves them out.
+
+5 Timing at the boundary
+========================
+
+The port budgets of the two timing modes are listed in the following table
+as maximum input and output delays, with a minimum of 0 ns for hold. Every
+port is timed with an ``sg13g2_buf_2`` driver and a 20 fF load.
+
+======= ======================================== ============= ==============
+Mode    Ports                                    Input (ns)    Output (ns)
+======= ======================================== ============= ==============
+func    stream inputs and ``defect_ready``       2.8
+func    ``defect_data`` and ``defect_valid``                   3.1
+shift   ``scan_in``, ``scan_en``, ``scan_mode``  10.0
+shift   ``scan_out``                                           10.0
+======= ======================================== ============= ==============
+
+The scan ports carry no data in functional operation, and the stream and
+defect ports none in shift. ``rst_n`` is asynchronous to ``clk`` and needs
+no timing relation to it. Inside the block its path is bounded to 6 ns from
+the pin in functional operation and 20 ns in shift.
+
+6 Reset and start-up
+====================
+
+``rst_n`` asserts asynchronously and clears every control register. Its
+release is synchronized by two flip-flops, so the block accepts stream words
+from the fourth rising edge of ``clk`` after ``rst_n`` rises. The receiver
+must hold ``test_valid`` and ``ref_valid`` low up to and including the third
+edge (interface specification, section 3). During and after reset
+``defect_valid`` is low, ``defect_data`` is zero and ``scan_out`` is low
+while ``scan_mode`` is low. With ``scan_mode`` high the synchronizer is
+bypassed and ``rst_n`` acts directly.
+
+7 Obligations of the receiver
 =============================
 
-The receiver must keep to the following rules, which the block checks only as
-far as the interface specification, section 4.3, states:
+The block checks the streams only as far as the interface specification,
+section 4.3, states. A violation abandons the rest of the swath with an
+error flag in its end-of-swath record. The receiver must keep to the
+following rules:
 
-* Both valids are low up to and including the third rising edge of ``clk``
-  after ``rst_n`` rises. Words are accepted from the fourth edge.
+* Test lane ``k`` and reference lane ``k`` arrive on the pins that the lane
+  map gives them (interface specification, section 2).
 * The two streams are word-aligned within a swath, with equal valids and
   markers in every cycle.
 * Every line has exactly 256 valid words, and every swath has a whole number
-  of 16-line bands and at least two bands.
+  of 16-line bands and at least two bands (interface specification, section
+  4.1).
 * At least 800 cycles separate the last word of a swath from the next swath
-  start. Configuration words go in that gap.
+  start, because the block drains its last three rows in that gap.
+  Configuration words go in the same gap (interface specification, section
+  4.2).
 * Within a line, the gap from one valid word to the next is at most three
   cycles, or the record latency bound of three lines plus 20 cycles does not
   hold (interface specification, section 8).
 
-3 Timing at the boundary
-========================
+8 Defect interface
+==================
 
-Input ports have 2.8 ns of input delay and the defect outputs 3.1 ns of
-output delay at 160 MHz, counted from the mean clock arrival at the block's
-registers, with a minimum of 0 ns for hold. In scan shift the scan ports have
-10 ns at 25 MHz. Every port is timed with an ``sg13g2_buf_2`` driver and a
-20 fF load.
+``defect_valid`` and ``defect_ready`` form a valid/ready handshake, and a
+record transfers on a rising edge with both high. Once raised,
+``defect_valid`` and ``defect_data`` hold until the transfer (interface
+specification, section 5).
 
-4 Power
-=======
+The streams have no back-pressure, so a stalled ``defect_ready`` never stops
+the input. Records wait in a 16-entry FIFO. When it is full, defect records
+are dropped, and the number dropped is reported in the swath's end-of-swath
+record, for which the last entry is kept (interface specification, section
+6). ``RECORD_CAP`` limits the records accepted per band in the same way.
+With the FIFO empty and ``defect_ready`` high, each record leaves within
+three lines plus 20 cycles of its test pixel (interface specification,
+section 8).
 
-The IR-drop limit of 3% per rail applies to this block alone. A chip that
-adds its own grid drop must share the budget between the levels, because the
-drops add.
-
-5 Test
+9 Scan
 ======
 
-The block has 16 full-scan chains between ``scan_in`` and ``scan_out``,
-shifted with ``scan_en`` and ``scan_mode`` high at up to 25 MHz. Memory test
-of the eleven SRAMs is left to the chip, and their BIST ports are tied
-inactive inside the block.
+The block has full scan in 16 chains, stitched after placement by location.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths
+of the layout are listed in the following table.
+
+.. include:: scan_chains.rst
+
+The table is written by ``make chain-table`` from the chain report that the
+layout flow writes beside its DEF (``CHAIN_TABLE_REPORT``). ``make
+check-scan`` traces the same chains through the netlist and shifts them in
+simulation.
+
+The test sequence uses the signals as follows:
+
+* ``scan_mode`` is high for the whole test. It bypasses the reset
+  synchronizer and enables the ``scan_out`` pins.
+* ``scan_en`` high shifts the chains, at up to 25 MHz. The clock gates take
+  ``scan_en`` as their test enable, so every flip-flop is clocked in shift.
+* ``scan_en`` low captures. Sign-off times functional operation and shift
+  only, so capture cycles with ``scan_mode`` high have no timing of their
+  own.
+* ``rst_n`` is held high while the chains shift, because it acts directly on
+  every reset pin in scan mode.
+
+``scan_out`` is low whenever ``scan_mode`` is low. With ``scan_mode`` high
+each ``scan_out`` shows the last flip-flop of its chain, which is undefined
+until the chain has been shifted in, because the chains end on registers
+without reset. The eleven SRAMs are not covered by scan, and their BIST ports
+are tied inactive inside the block, so the block offers no memory test.
+
+10 Views
+========
+
+The hand-off views are written from the final layout into ``build/views``.
+``make views`` builds them all, and each file is also a make target of its
+own, as listed in the following table. ``VIEW_DB``, ``VIEW_DEF`` and
+``VIEW_GDS`` name a saved copy of the layout in place of the flow's own.
+
+=============== ======================================== ==============================================
+View            Files                                    Command
+=============== ======================================== ==============================================
+Layout          ``d2d.gds``                              ``make build/views/d2d.gds``
+Abstract        ``d2d.lef``                              ``make build/views/d2d.lef``
+Netlist         ``d2d.v``                                ``make build/views/d2d.v``
+Parasitics      ``d2d_<corner>.spef``, 3 corners         ``make build/views/d2d_<corner>.spef``
+Timing models   ``d2d_<mode>_<corner>.lib``, 6 views     ``make build/views/d2d_<mode>_<corner>.lib``
+Constraints     ``d2d_func.sdc``, ``d2d_shift.sdc``      ``make build/views/d2d_<mode>.sdc``
+=============== ======================================== ==============================================
+
+The modes are ``func`` and ``shift``. The corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The LEF and the three SPEF files
+come from one session. The Liberty views are written from the constraints
+without ``set_driving_cell``, because a model would count the driving cell
+into every input arc.
+
+``make check-views`` reads the abstract back against the DEF and holds the
+Liberty views to sign-off's port timing of the same layout. ``make
+clock-figures`` measures the clock and reset arrivals of section 4, and
+``make equiv`` proves the netlist view equal to the RTL with ``scan_en`` held
+low and ``scan_out`` left out. The run record "Hand-off views of the final
+layout" gives the readback and the clock figures of the layout of sections 2
+to 4.
+
+11 Open items
+=============
+
+The items that sign-off still lists as open are given in the following
+table with their current figures.
+
+=================== ============================================ ==========================================
+Item                Figure                                       Closed by
+=================== ============================================ ==========================================
+Mutation check      25 of 30 mutants caught, 26 needed, the      one more mutant caught or proved
+                    five survivors traced by hand as changing    equivalent
+                    no output
+Reset check         ``scan_out`` unknown for 64 cycles after     the check on a layout with the scan
+                    reset in the four-state netlist simulation   output gate (block specification,
+                                                                 section 9)
+RTL match           5 of 21,579 registers' next states differ    index guards in the peak fitter's RTL and
+                    from the RTL                                 a new layout
+=================== ============================================ ==========================================
+
+The pin, supply and scan chain tables and the clock figures come from the
+layout of the run record "Hand-off views of the final layout". That layout
+predates the scan output gate, and sign-off reported setup at -0.124 ns and
+a clock slew of 164.97 ps against 150 ps on it (section 4 of that record).
+The tables are regenerated from the final layout with ``make
+datasheet-tables``.
