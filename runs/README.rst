@@ -67,7 +67,9 @@ views read back against the layout and sign-off's port timing, with the
 run on a damaged abstract, and the clock and reset arrivals by group.
 ``mutants.rst`` records the sign-off mutation check on the RTL, with the
 swath start cases written against its survivors, so its row in the table
-holds no layout figure.
+holds no layout figure. ``datasheet_tables.rst`` records the pin, supply
+and scan chain tables of the integration notes written from a saved layout,
+with runs on damaged inputs.
 
 3 Continuous integration
 ------------------------
