@@ -271,7 +271,7 @@ Address  Register          Fields                                     Reset valu
                            27:16 bright floor, 39:28 dark floor
 0x10     CARE_MASK         31:0, bit ``b`` covers pixels ``32b`` to   0xFFFFFFFF
                            ``32b + 31``
-0x11     RECORD_CAP        12:0, records accepted per band,          4096
+0x11     RECORD_CAP        12:0, records accepted per band,           4096
                            4096 or more means no cap
 ======== ================= ========================================== =====================
 
