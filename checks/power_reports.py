@@ -43,7 +43,7 @@ def text_of(path):
 
 
 def milliwatts(watts):
-    return 1000.0 * watts
+    return round(1000.0 * watts, 6) + 0.0
 
 
 # ----------------------------------------------------------------------------
