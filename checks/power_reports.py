@@ -46,6 +46,10 @@ def milliwatts(watts):
     return round(1000.0 * watts, 6) + 0.0
 
 
+def percent(part, whole):
+    return round(100.0 * part / whole, 3) + 0.0
+
+
 # ----------------------------------------------------------------------------
 # Inputs of one case
 # ----------------------------------------------------------------------------
@@ -209,7 +213,7 @@ def write_report(load, case, limit, figures, simulation, full_cells, gating, lat
     add()
     add(f"{'part':24s} {'mW':>10s} {'share':>8s}")
     for name, value in split:
-        add(f"{name:24s} {milliwatts(value):10.3f} {100.0 * value / cells:7.1f}%")
+        add(f"{name:24s} {milliwatts(value):10.3f} {percent(value, cells):7.1f}%")
     add(f"{'standard cells':24s} {milliwatts(cells):10.3f} {100.0:7.1f}%")
     add(f"{'SRAMs':24s} {milliwatts(macro):10.3f}")
     add(f"{'block total':24s} {milliwatts(figures['groups']['total'][3]):10.3f}")
@@ -220,7 +224,7 @@ def write_report(load, case, limit, figures, simulation, full_cells, gating, lat
     add()
     add(f"{'unit':24s} {'mW':>10s} {'share':>8s}")
     for unit, values in sorted(figures["units"].items(), key=lambda item: -item[1][3]):
-        add(f"{unit:24s} {milliwatts(values[3]):10.3f} {100.0 * values[3] / cells:7.1f}%")
+        add(f"{unit:24s} {milliwatts(values[3]):10.3f} {percent(values[3], cells):7.1f}%")
 
     title(SECTIONS[4])
     srams = figures["srams"]
