@@ -49,6 +49,7 @@ Reset chain ends A    ECO              -1.722     -185.04    0.032      158     
 Reset chain ends B    global route     -0.357     -1.90      0.100      350           n/r   2,697,106     ``chain_ends.rst``
 Sign-off, views copy  final            -0.124     -0.33      0.006      70            0     2,709,122     ``views.rst``
 Swath start cases     RTL mutants      n/r        n/r        n/r        n/r           n/r   n/r           ``mutants.rst``
+Power, typical        final            n/r        n/r        n/r        n/r           n/r   n/r           ``power.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -69,7 +70,10 @@ run on a damaged abstract, and the clock and reset arrivals by group.
 swath start cases written against its survivors, so its row in the table
 holds no layout figure. ``datasheet_tables.rst`` records the pin, supply
 and scan chain tables of the integration notes written from a saved layout,
-with runs on damaged inputs.
+with runs on damaged inputs. ``power.rst`` records the power at idle,
+partial and full load on the saved final layout, from its extraction and
+from simulations with its delays, with runs on damaged activity files, so
+its row holds no timing figure.
 
 3 Continuous integration
 ------------------------
