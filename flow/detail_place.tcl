@@ -88,6 +88,28 @@ proc split_by_location {items limit {span 1e12}} {
         [split_by_location [lrange $sorted $split end] $limit $span]
 }
 
+# Groups by neighbourhood: an SRAM's own pins, the capture band of an
+# SRAM, or the open core, so that no group straddles a macro
+proc split_by_place {items limit {span 1e12}} {
+    set places [dict create]
+    foreach item $items {
+        set inst [[lindex $item 0] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set place [$inst getName]
+        } elseif {[$inst getGroup] ne "NULL"} {
+            set place [[$inst getGroup] getName]
+        } else {
+            set place core
+        }
+        dict lappend places $place $item
+    }
+    set groups {}
+    dict for {place members} $places {
+        lappend groups {*}[split_by_location $members $limit $span]
+    }
+    return $groups
+}
+
 proc centroid {items} {
     set x 0.0
     set y 0.0
@@ -148,12 +170,11 @@ set tie_count 0
 dict for {master pins} $tie_pins {
     set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
     set longest 0.0
-    set groups [split_by_location $pins $tie_fanout_max [expr {round($tie_span_max * $dbu)}]]
+    set groups [split_by_place $pins $tie_fanout_max [expr {round($tie_span_max * $dbu)}]]
     foreach group $groups {
         lassign [centroid $group] x y
-        set name "tie_${tie_count}"
-        set tie [place_new $master $name $x $y]
-        set net [odb::dbNet_create $block $name]
+        set tie [place_new $master "tie_cell_${tie_count}" $x $y]
+        set net [odb::dbNet_create $block "tie_${tie_count}"]
         [$tie findITerm $output] connect $net
         set xs [lmap pin $group {lindex $pin 1}]
         set ys [lmap pin $group {lindex $pin 2}]
@@ -221,7 +242,7 @@ set tree_insts {}
 set level_report {}
 while {[llength $level_items] > 1} {
     if {$level == 0} {
-        set groups [split_by_location $level_items $reset_leaf_fanout [expr {round($reset_leaf_span_max * $dbu)}]]
+        set groups [split_by_place $level_items $reset_leaf_fanout [expr {round($reset_leaf_span_max * $dbu)}]]
     } else {
         set groups [split_by_location $level_items $reset_branch_fanout]
     }
@@ -239,9 +260,8 @@ while {[llength $level_items] > 1} {
         } else {
             lassign [centroid $group] x y
         }
-        set name "reset_tree_${level}_${index}"
-        set buffer [place_new $master $name $x $y]
-        set net [odb::dbNet_create $block $name]
+        set buffer [place_new $master "reset_buffer_${level}_${index}" $x $y]
+        set net [odb::dbNet_create $block "reset_tree_${level}_${index}"]
         [$buffer findITerm X] connect $net
         foreach item $group {
             [lindex $item 0] connect $net
@@ -269,7 +289,7 @@ foreach net $tree_nets {
     if {[regexp {^reset_tree_(\d+)_} [$net getName] -> level] && $level < $reset_spaced_level} continue
     assign_ndr -ndr reset_spacing -net [$net getName]
 }
-foreach inst [concat $tree_insts [list $first_stage $second_stage $bypass]] {
+foreach inst $tree_insts {
     set_dont_touch [get_cells [$inst getName]]
 }
 puts [format "reset tree: %d pins, %d buffers of synthesis removed, synchronizer at %.0f %.0f um" \
@@ -309,6 +329,9 @@ foreach net $repeater_nets {
     set_dont_touch [get_nets [$net getName]]
     assign_ndr -ndr reset_spacing -net [$net getName]
 }
+foreach inst [list $first_stage $second_stage $bypass] {
+    set_dont_touch [get_cells [$inst getName]]
+}
 global_connect
 detailed_placement
 puts "reset tree: $repeaters repeaters from the reset pin to the synchronizer"
@@ -317,17 +340,17 @@ puts "reset tree: $repeaters repeaters from the reset pin to the synchronizer"
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every switching port gets a buffer of its own. Ports under case analysis
-# (scan_mode in this mode) are passed over by the port buffering, so they
-# get theirs one by one.
+# or held constant by it (scan_mode and scan_out in this mode) are passed
+# over by the port buffering, so they get theirs one by one.
 buffer_ports -inputs -outputs
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
     if {[$bterm getName] eq "clk"} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
-    set loads [$net getITerms]
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} continue
+    set iterms [$net getITerms]
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [$master getName]]} continue
     insert_buffer -buffer_cell $port_buffer -net [$net getName] \
         -buffer_name port_buffer -net_name port_net
 }

@@ -39,7 +39,7 @@ set report [open $report_dir/reset_tree.rpt w]
 puts $report [format "%-6s %-14s %7s %7s %10s %10s %11s" level cell buffers fanout "wire um" "slew ns" "arrival ns"]
 set levels [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^reset_tree_(\d+)_\d+$} [$inst getName] -> level]} {
+    if {[regexp {^reset_buffer_(\d+)_\d+$} [$inst getName] -> level]} {
         dict lappend levels $level $inst
     }
 }
