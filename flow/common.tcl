@@ -189,3 +189,13 @@ proc write_timing_reports {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > $::report_dir/$::stage.drv.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+# The platform's script gives the vias a tenth of the technology's
+# resistance, so the estimates take the technology's values, as sign-off's
+# extraction does.
+dict for {layer ohms} [lef_cut_resistances] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}

@@ -19,12 +19,14 @@ puts [format "eco: before repair setup %.3f ns, hold %.3f ns" $setup_before $hol
 # Useful skew and load margins
 # ----------------------------------------------------------------------------
 # The extraction follows sign-off's, so the stage aims at a small setup
-# margin. Loads and slews keep a margin, because sign-off once found one
-# load 1.5% over its limit.
+# margin. The routed repair extracts on its own at the rules' nominal
+# capacitance, where it read 0.18 ns more slack than this stage, so it
+# aims that much higher. Loads and slews keep a margin, because sign-off
+# once found one load 1.5% over its limit.
 #
 # A register that misses setup on its logic alone, while its own outputs
-# and the hold of both its inputs have room, takes its clock through one
-# buffer more in each pass. The worst of these lie in the resampler's products, whose clock
+# and its hold have room, takes its clock through one buffer more in each
+# pass. Hold on its scan input is left to the repair that follows. The worst of these lie in the resampler's products, whose clock
 # comes about 0.25 ns earlier than that of the select registers that start
 # them.
 proc delay_late_clocks {} {
@@ -36,8 +38,7 @@ proc delay_late_clocks {} {
         if {![regsub {/D$} $end_name {} register]} continue
         set output_slack [get_property [get_pins $register/Q] slack_max]
         set hold_slack [get_property [get_pins $end_name] slack_min]
-        set shift_hold_slack [get_property [get_pins $register/SCD] slack_min]
-        if {$output_slack < $::skew_room || $hold_slack < $::skew_room || $shift_hold_slack < $::skew_room} continue
+        if {$output_slack < $::skew_room || $hold_slack < $::skew_room} continue
 
         # The buffer stands at its register, so that its wire adds no delay
         set box [[sta::sta_to_db_inst [lindex [get_cells $register] 0]] getBBox]
@@ -79,7 +80,7 @@ set rounds 0
 if {[info procs routed_repair] ne ""
         && ([worst_slack -max -corner slow] < $eco_setup_margin
             || [worst_slack -min -corner fast] < $eco_hold_margin)} {
-    routed_repair $eco_setup_margin $eco_hold_margin $report_dir/eco.drc.rpt
+    routed_repair [expr {$eco_setup_margin + $eco_repair_allowance}] $eco_hold_margin $report_dir/eco.drc.rpt
     read_extraction
     set rounds 1
 }

@@ -178,7 +178,8 @@ set extraction_capacitance_scale {slow 1.12 fast 0.88}
 # ECO
 # ----------------------------------------------------------------------------
 set eco_rounds          1
-set eco_setup_margin    0.05
+set eco_setup_margin    0.10
+set eco_repair_allowance 0.20
 set eco_hold_margin     0.02
 set eco_load_margin     10
 set skew_buffer         sg13g2_buf_2
