@@ -4,3 +4,8 @@
 
 # Wire estimates follow the kit's extraction rules
 set_extraction_rules_file -flow $::platform_dir/rcx_patterns.rules
+
+# The reset nets are designed against crosstalk and held against repair,
+# and the router's crosstalk cures turned them into chains of buffers, so
+# those cures stay off
+set_signoff_parts -noise_cures 0
