@@ -8,7 +8,8 @@ SIM_TOOL        := poppy
 EQUIV_TOOL      := eqcheck
 IMAGE_TOOL      := openroad
 
-FLOW_THREADS    ?= 8
+# The layout repeats exactly only at the thread count that made it
+FLOW_THREADS    ?= 5
 TOOL_HOOKS      := tools/hooks
 
 # Synthesis: $(1) netlist, $(2) report folder
