@@ -192,12 +192,88 @@ if {[dict size $long_leaves] > 0} {
     read_extraction
 }
 
+# ----------------------------------------------------------------------------
+# Last repairs
+# ----------------------------------------------------------------------------
+# A clock net whose tap took SRAM clock buffers beyond the fanout limit
+# hands them to one buffer of their own, which delays those SRAMs' clock
+# by that buffer.
+proc split_clock_fanout {} {
+    set split 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+        set loads {}
+        set moved {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            if {[string match sram_clock_* [[$iterm getInst] getName]]} {
+                lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $loads] <= $::clock_fanout_max || [llength $moved] < 2} continue
+        insert_buffer -buffer_cell $::sram_clock_buffer -load_pins $moved \
+            -buffer_name sram_clock_split -net_name sram_clock_split
+        incr split
+    }
+    return $split
+}
+
+# A gate on a failing path whose output edge is slower than eco_slew_upsize
+# takes the next drive strength of its function, the tree's cells aside.
+proc upsize_slow_drivers {} {
+    set resized [dict create]
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max 0.0]
+    foreach path_end $paths {
+        foreach pin [[$path_end path] pins] {
+            if {[sta::pin_direction $pin] ne "output" || [get_property $pin is_clock]} continue
+            if {[get_property $pin slew_max] < $::eco_slew_upsize} continue
+            set cell [get_property $pin instance]
+            set name [get_full_name $cell]
+            if {[dict exists $resized $name] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+            set master [get_property [get_property $cell liberty_cell] name]
+            if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> function drive]} continue
+            if {[string match sg13g2_slgcp* $master] || [string match sg13g2_dly* $master]} continue
+            set stronger ""
+            foreach size {2 4 8 16} {
+                if {$size > $drive && [llength [get_lib_cells -quiet */${function}_$size]]} {
+                    set stronger ${function}_$size
+                    break
+                }
+            }
+            if {$stronger eq ""} continue
+            replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+            dict set resized $name $stronger
+        }
+    }
+    return [dict size $resized]
+}
+
+remove_fillers
+global_route -start_incremental
+set clock_splits [split_clock_fanout]
+set upsized [upsize_slow_drivers]
+detailed_placement
+global_route -end_incremental
+detailed_route \
+    -bottom_routing_layer $routing_layer_min \
+    -top_routing_layer $routing_layer_max \
+    -output_drc $report_dir/eco.drc.rpt
+filler_placement $fill_cells
+global_connect
+read_extraction
+puts [format "eco: %d clock nets split, %d slow drivers upsized, setup %.3f ns, hold %.3f ns" \
+    $clock_splits $upsized [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
 set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.rpt]
 set violations [route_violations $report_dir/eco.drc.rpt]
 write_figures [dict create \
     eco_rounds       $rounds \
     clock_buffers    $skew_buffers \
     leaf_buffers     $leaf_buffers \
+    clock_splits     $clock_splits \
+    upsized_drivers  $upsized \
     setup_before_ns  [format %.3f $setup_before] \
     hold_before_ns   [format %.3f $hold_before] \
     route_violations $violations \

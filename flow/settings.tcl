@@ -145,8 +145,10 @@ set unit_gate_patterns {
     *ring.ring_?_gate.gate_cell
 }
 
-# SRAM clocks run this much ahead of the registers
-set sram_clock_advance  0.5
+# SRAM clocks run this much ahead of the registers. Routed layouts measured
+# up to 0.3 ns more than the target, which went from the SRAM input paths,
+# so the target is 0.3 ns.
+set sram_clock_advance  0.3
 set sram_clock_buffer   sg13g2_buf_8
 set sram_buffer_delay   0.25
 
@@ -180,6 +182,7 @@ set extraction_capacitance_scale {slow 1.12 fast 0.88}
 set eco_rounds          1
 set eco_setup_margin    0.10
 set eco_repair_allowance 0.20
+set eco_slew_upsize     0.40
 set eco_hold_margin     0.02
 set eco_load_margin     10
 set skew_buffer         sg13g2_buf_2
