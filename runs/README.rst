@@ -50,6 +50,20 @@ Reset chain ends B    global route     -0.357     -1.90      0.100      350     
 Sign-off, views copy  final            -0.124     -0.33      0.006      70            0     2,709,122     ``views.rst``
 Swath start cases     RTL mutants      n/r        n/r        n/r        n/r           n/r   n/r           ``mutants.rst``
 Power, typical        final            n/r        n/r        n/r        n/r           n/r   n/r           ``power.rst``
+Guarded RTL, old flow ECO              0.238      0.00       0.031      70            0     2,709,122     ``timing_agreement.rst``
+Sign-off, old flow    final            -0.124     -0.33      0.006      70            0     2,709,122     ``timing_agreement.rst``
+Reset tree, ties      detailed place   0.158      0.00       0.090      n/r           n/r   2,577,130     ``reset_tree.rst``
+Trial B               global route     -0.277     -0.48      0.100      116           n/r   2,692,455     ``closure_trials.rst``
+Trial B               ECO              -0.302     -24.99     0.005      116           0     2,693,067     ``closure_trials.rst``
+Sign-off, trial B     final            -0.258     -10.24     0.010      116           0     2,693,067     ``timing_agreement.rst``
+Trial C               ECO              -0.515     -55.07     -0.164     52            0     2,683,392     ``closure_trials.rst``
+Trial D               global route     -2.283     -224.36    0.049      535           n/r   2,692,305     ``closure_trials.rst``
+Trial F               ECO              -0.643     -56.25     0.068      93            0     2,688,478     ``closure_trials.rst``
+Trial H               ECO              -1.190     -299.70    0.028      220           0     2,686,838     ``closure_trials.rst``
+Trial S1              global route     -0.057     -0.40      0.100      66            n/r   2,683,200     ``closure_trials.rst``
+Trial S1              ECO              -0.144     -0.97      0.027      66            0     2,686,533     ``closure_trials.rst``
+Sign-off, trial S1    final            -0.088     -0.43      0.025      66            0     2,686,533     ``closure_trials.rst``
+Trial S3              ECO              -0.275     -1.68      0.013      34            0     2,679,666     ``closure_trials.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
