@@ -133,6 +133,7 @@ class Netlist:
         self.driver = {}
         self.loads = {}
         self.ports = {}
+        self.assigned = {}
         self.read(path, top)
 
     def read(self, path, top):
@@ -153,9 +154,19 @@ class Netlist:
             if head in ("input", "output"):
                 self.read_port(head, statement)
                 continue
-            if head in ("wire", "assign", "reg", "supply0", "supply1"):
+            if head == "assign":
+                self.read_assign(statement)
+                continue
+            if head in ("wire", "reg", "supply0", "supply1"):
                 continue
             self.read_instance(statement)
+
+    # A port joined to an internal net by a continuous assignment
+    def read_assign(self, statement):
+        match = re.match(r'assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*$', statement, re.S)
+        if not match:
+            raise SystemExit(f"unread assignment: {statement}")
+        self.assigned.setdefault(plain(match.group(2)), []).append(plain(match.group(1)))
 
     def read_port(self, direction, statement):
         match = re.match(r'(input|output)\s*(\[(\d+):(\d+)\])?\s*(.+)', statement, re.S)

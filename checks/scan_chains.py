@@ -49,6 +49,8 @@ def next_stage(net, chain):
         seen.add(net)
         if net == f"scan_out[{chain}]":
             found.append(("port", net, inversions))
+        for alias in netlist.assigned.get(net, []):
+            pending.append((alias, inversions))
         for instance, pin in netlist.loads.get(net, []):
             cell = netlist.cells[instance]
             if cell in library.flops and pin == "SCD":
