@@ -120,10 +120,16 @@ if {$timing_mode in {shift flow}} {
     set_input_delay  {*}$outside -min 0.0                 $scan_inputs
     set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
     set_output_delay {*}$outside -min 0.0                 $scan_outputs
+} elseif {$timing_mode eq "func"} {
+    # Functional: scan_en and scan_mode are held at 0 above, so scan_in
+    # feeds only the unselected scan inputs, and scan_out is held low by
+    # its scan-mode gate in the layout and has no path left to cut
+    set_input_delay  {*}$outside 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$outside 0.0 $scan_outputs
+    set_false_path -from [get_ports {scan_in[*]}]
 } else {
-    # Functional: scan_en and scan_mode are held at 0 above, scan_in feeds
-    # only the unselected scan inputs, and scan_out only follows the last
-    # flop of each chain
+    # Synthesis: scan_out is tied low in the RTL, and the chains do not
+    # exist yet
     cut_ports [get_ports {scan_in[*]}] $scan_outputs
 }
 

@@ -43,15 +43,41 @@ proc delay_late_clocks {} {
         # The buffer stands at its register, so that its wire adds no delay
         set box [[sta::sta_to_db_inst [lindex [get_cells $register] 0]] getBBox]
         set index [incr ::skew_buffers]
-        insert_buffer -buffer_cell $::skew_buffer -load_pins [list $register/CLK] \
+        set buffer [insert_buffer -buffer_cell $::skew_buffer -load_pins [list $register/CLK] \
             -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-            -buffer_name skew_buffer_$index -net_name skew_clock_$index
+            -buffer_name skew_buffer_$index -net_name skew_clock_$index]
+        lappend ::skew_pairs [list [get_full_name $buffer] $register]
         lappend delayed $register
     }
     return $delayed
 }
 
+# Where the rows by a register are full, legalizing moves its skew buffer
+# away, and the buffer's long wire then slows the register's clock edge
+# past the slew limit (up to 352 ps at the typical corner, 300 um away).
+# Buffers moved further than skew_buffer_reach are taken out again.
+proc remove_far_skew_buffers {} {
+    set far {}
+    foreach pair $::skew_pairs {
+        lassign $pair buffer register
+        set buffer_inst [$::block findInst $buffer]
+        if {$buffer_inst eq "NULL"} continue
+        set register_box [[sta::sta_to_db_inst [lindex [get_cells $register] 0]] getBBox]
+        set buffer_box [$buffer_inst getBBox]
+        set distance [microns [expr {abs([$buffer_box xMin] - [$register_box xMin])
+            + abs([$buffer_box yMin] - [$register_box yMin])}]]
+        if {$distance > $::skew_buffer_reach} {
+            lappend far $buffer
+        }
+    }
+    if {[llength $far]} {
+        remove_buffers {*}[get_cells $far]
+    }
+    return [llength $far]
+}
+
 set skew_buffers 0
+set skew_pairs {}
 remove_fillers
 global_route -start_incremental
 for {set pass 0} {$pass < $skew_passes} {incr pass} {
@@ -60,6 +86,11 @@ for {set pass 0} {$pass < $skew_passes} {incr pass} {
 repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin \
     -max_utilization [expr {100 * $utilization_max}]
 detailed_placement
+set far_skew_buffers [remove_far_skew_buffers]
+if {$far_skew_buffers} {
+    detailed_placement
+}
+puts "eco: $far_skew_buffers skew buffers moved away from their registers were taken out"
 global_route -end_incremental
 detailed_route \
     -bottom_routing_layer $routing_layer_min \
@@ -272,6 +303,7 @@ write_figures [dict create \
     eco_rounds       $rounds \
     clock_buffers    $skew_buffers \
     leaf_buffers     $leaf_buffers \
+    far_skew_buffers $far_skew_buffers \
     clock_splits     $clock_splits \
     upsized_drivers  $upsized \
     setup_before_ns  [format %.3f $setup_before] \

@@ -13,7 +13,9 @@ read_def $::env(IMAGE_DEF)
 set stem $::env(IMAGE_STEM)
 set block [ord::get_db_block]
 set die_width [[$block getDieArea] dx]
-set resolution [expr {double($die_width) / [$block getDbUnitsPerMicron] / 1600}]
+# Pixels across the die; the README's picture is drawn 760 wide
+set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+set resolution [expr {double($die_width) / [$block getDbUnitsPerMicron] / $image_width}]
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -188,5 +188,6 @@ set eco_load_margin     10
 set skew_buffer         sg13g2_buf_2
 set skew_room           0.25
 set skew_passes         2
+set skew_buffer_reach   150.0
 set clock_leaf_wire_max 400.0
 set clock_leaf_buffer   sg13g2_buf_8
