@@ -59,21 +59,20 @@ SRAMs (block specification, section 10.3).
 ---------------------
 
 The block's share of the chip's static IR-drop budget is 3% of the supply
-per net. The figures in the following table are taken from the whole
-sign-off run on the final layout of commit ``ade7cbc`` (run record "Sign-off
-run on the final layout", section 1), and are to be replaced by those of the
-next whole run.
+per net. The figures in the following table are taken from the closing
+sign-off run on the layout of commit ``485c590`` (run record "Closing
+sign-off run", section 1).
 
 =============================== ==================== ===============================
-Item                            Limit                Measured, run ``ade7cbc``
+Item                            Limit                Measured, run ``485c590``
 =============================== ==================== ===============================
-Static IR drop, each supply     3% (36 mV)           0.33% (3.9 mV)
-Power, typical corner           none                 279.8 mW, 52.1 mW in the SRAMs
+Static IR drop, each supply     3% (36 mV)           0.28% (3.4 mV)
+Power, typical corner           none                 279.6 mW, 52.1 mW in the SRAMs
 =============================== ==================== ===============================
 
 Sign-off limits a chip's drop to 5% of the supply by default. Within that
 limit the chip's grid from its pads to the block's straps has 2% by the
-block's allotment, or up to 4.67% against the measured drop, because the
+block's allotment, or up to 4.72% against the measured drop, because the
 two drops add.
 
 4 Clock
@@ -95,23 +94,23 @@ Derate of cells and nets        5% early and late
 
 The block's own clock tree gives the insertion delays and skews in the
 following table, as minimum, mean and maximum latency from ``clk``. They
-were measured with ``make clock-figures`` at commit ``2707dcd`` on the layout
-of the run record "Hand-off views of the final layout", and the block
-specification, section 9, gives them by group with their causes.
+were measured with ``make clock-figures`` on the closing layout (run record
+"Closing sign-off run"), and the block specification, section 9, gives
+them by group with their causes.
 
 ======================== ====== ===================== ========= ===================== =========
 Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ======================== ====== ===================== ========= ===================== =========
-All registers            21,318 2.016, 2.155, 3.139   1.123     0.863, 0.925, 1.282   0.419
-Port registers           178    2.034, 2.160, 2.228   0.194     0.867, 0.930, 0.968   0.101
-SRAM clocks              11     1.596, 1.674, 1.846   0.250     0.679, 0.719, 0.799   0.120
+All registers            21,318 2.255, 2.424, 3.254   0.999     0.975, 1.077, 1.362   0.386
+Port registers           178    2.295, 2.341, 2.403   0.108     1.010, 1.033, 1.082   0.072
+SRAM clocks              11     2.070, 2.232, 2.357   0.287     0.916, 0.980, 1.018   0.102
 ======================== ====== ===================== ========= ===================== =========
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore treat the block's
-mean insertion delay (2.155 ns slow, 0.925 ns fast) as the latency of
-``clk``, as the Liberty views do. The port registers lie within 0.138 ns of
-the mean at every corner. The SRAM clocks are fed about 0.5 ns ahead of the
+mean insertion delay (2.424 ns slow, 1.077 ns fast) as the latency of
+``clk``, as the Liberty views do. Sign-off found the port registers within
+0.129 ns of each other. The SRAM clocks are fed about 0.3 ns ahead of the
 registers on purpose, and sign-off's clock skew leaves them out.
 
 5 Timing at the boundary
@@ -255,25 +254,23 @@ to 4.
 11 Open items
 =============
 
-The items that sign-off still lists as open are given in the following
-table with their current figures.
+The items that sign-off still lists as open or failing on the closing
+layout (run record "Closing sign-off run") are given in the following
+table with their figures.
 
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
-Mutation check      25 of 30 mutants caught, 26 needed, the      one more mutant caught or proved
-                    five survivors traced by hand as changing    equivalent
+Setup slack         -0.034 ns at 4 thresholder registers, func   a layout that meets setup and the clock
+                    mode, slow corner                            slew limit together
+Mutation check      25 of 30 mutants caught, 26 needed, the      one more mutant caught, or a proof that
+                    five survivors traced by hand as changing    ends within the tool's limit
                     no output
-Reset check         ``scan_out`` unknown for 64 cycles after     the check on a layout with the scan
-                    reset in the four-state netlist simulation   output gate (block specification,
-                                                                 section 9)
-RTL match           5 of 21,579 registers' next states differ    index guards in the peak fitter's RTL and
-                    from the RTL                                 a new layout
+RTL match           5 of 21,579 registers' next states differ    the cause found in the check's
+                    from the RTL                                 counterexample and fixed
+Extra DRC rules     not run                                      a run of the kit's extra rules
 =================== ============================================ ==========================================
 
 The pin, supply and scan chain tables and the clock figures come from the
-layout of the run record "Hand-off views of the final layout". That layout
-predates the scan output gate, and sign-off reported setup at -0.124 ns and
-a clock slew of 164.97 ps against 150 ps on it (section 4 of that record).
-The tables are regenerated from the final layout with ``make
+closing layout. The tables are regenerated from a layout with ``make
 datasheet-tables``.

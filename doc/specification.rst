@@ -306,63 +306,63 @@ nets are derated by 5% early and late.
 The SRAMs' access time is 5.26 to 5.5 ns at the slow corner, which leaves
 about 0.3 ns of the 6.25 ns cycle after uncertainty, derate and setup. Every
 SRAM output is therefore captured by a register at its pins with no logic
-between, and the SRAM clock pins are fed about 0.5 ns ahead of the capture
-registers. The input side has about 3 ns of slack at the slow corner, so it
-absorbs this skew, and the early clock also eases the SRAMs' long input hold
-times.
+between, and the SRAM clock pins are fed about 0.3 ns ahead of the capture
+registers. The input side (address, enable and write data) gives up the
+same time. A lead of 0.5 ns was planned first, but routed layouts measured
+up to 0.81 ns, which put the SRAM input paths among the worst setup paths,
+so the target is 0.3 ns.
 
-The clock tree of the final layout gives the insertion delays in the
-following table. They were measured with ``make clock-figures`` (commit
-``2707dcd``) in the functional mode at the slow and the fast corner, each in
-a session of its own with the parasitics of the hand-off views, on the
-layout of the run record "Hand-off views of the final layout". The latency
-of a clock pin is taken midway between its early and its late arrival, as
-sign-off takes it, and is given as minimum, mean and maximum. Port
-registers capture the stream inputs and ``defect_ready`` or drive the
-defect outputs.
+The clock tree of the closing layout gives the insertion delays in the
+following table. They were measured with ``make clock-figures`` in the
+functional mode at the slow and the fast corner, each in a session of its
+own with the parasitics of the hand-off views, on the layout of the run
+record "Closing sign-off run". The latency of a clock pin is taken midway
+between its early and its late arrival, as sign-off takes it, and is given
+as minimum, mean and maximum. Port registers capture the stream inputs and
+``defect_ready`` or drive the defect outputs.
 
 ========================== ====== ===================== ========= ===================== =========
 Clock pins                 Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ========================== ====== ===================== ========= ===================== =========
-SRAM clocks (``A_CLK``)    11     1.596, 1.674, 1.846   0.250     0.679, 0.719, 0.799   0.120
-Port registers             178    2.034, 2.160, 2.228   0.194     0.867, 0.930, 0.968   0.101
-Other registers            21,140 2.016, 2.155, 3.139   1.123     0.863, 0.925, 1.282   0.419
-SRAM read capture          528    2.138, 2.407, 3.139   1.002     0.914, 1.013, 1.282   0.369
-Other, without capture     20,612 2.016, 2.149, 2.571   0.554     0.863, 0.923, 1.080   0.217
-All registers              21,318 2.016, 2.155, 3.139   1.123     0.863, 0.925, 1.282   0.419
+SRAM clocks (``A_CLK``)    11     2.070, 2.232, 2.357   0.287     0.916, 0.980, 1.018   0.102
+Port registers             178    2.295, 2.341, 2.403   0.108     1.010, 1.033, 1.082   0.072
+Other registers            21,140 2.255, 2.425, 3.254   0.999     0.975, 1.078, 1.362   0.386
+SRAM read capture          528    2.292, 2.703, 3.254   0.963     0.985, 1.154, 1.362   0.377
+Delayed by the ECO         154    2.404, 2.654, 2.887   0.484     1.036, 1.150, 1.225   0.190
+Not delayed by the ECO     21,164 2.255, 2.422, 3.254   0.999     0.975, 1.077, 1.362   0.386
+All registers              21,318 2.255, 2.424, 3.254   0.999     0.975, 1.077, 1.362   0.386
 ========================== ====== ===================== ========= ===================== =========
 
-The SRAM clock pins lead the mean register by 0.481 ns at the slow corner,
-against the designed advance of 0.5 ns (``sram_clock_advance`` in the
-layout settings), and the read capture registers by 0.733 ns, because those
-are clocked later than the mean. At the fast corner the lead is 0.206 ns,
-because the SRAM taps are fitted at the slow corner and every delay
-shrinks.
+The SRAM clock pins lead the mean register by 0.192 ns at the slow corner,
+against the designed advance of 0.3 ns (``sram_clock_advance`` in the
+layout settings), and the read capture registers by 0.471 ns, because
+those are clocked later than the mean. At the fast corner the lead is
+0.097 ns, because the SRAM taps are fitted at the slow corner and every
+delay shrinks.
 
-The synchronized reset reaches the last of its 1,548 reset pins 6.062 ns
-after the clock edge at ``clk`` at the slow corner (2.471 ns at the fast
-corner). The second synchronizer stage is clocked at 2.145 ns, so 3.92 ns pass
-from its clock pin to the last reset pin, and the recovery check at the
-next edge is met by 1.92 ns at sign-off. ``rst_n`` reaches its three loads (both synchronizer
-stages and the scan bypass multiplexer) by 3.778 ns (1.592 ns at the fast
-corner). Its input delay counts from the mean clock arrival, so about
-1.6 ns of this is wire and buffers from the pin, against the bound of 6 ns.
+The synchronized reset reaches the last of its 1,548 reset pins 5.892 ns
+after the clock edge at ``clk`` at the slow corner (2.444 ns at the fast
+corner). The second synchronizer stage is clocked at 2.593 ns, so 3.30 ns
+pass from its clock pin to the last reset pin through the planned reset
+tree of five buffer levels. ``rst_n`` reaches its three loads (both
+synchronizer stages and the scan bypass multiplexer) by 3.700 ns (1.599 ns
+at the fast corner) through six repeaters. Its input delay counts from the
+mean clock arrival, so about 1.3 ns of this is wire and buffers from the
+pin, against the bound of 6 ns.
 
 Sign-off reports as clock skew the spread between the earliest and the
 latest register clock pin, each latency taken midway as above, at the mode
 and corner where it is largest. It leaves out the SRAM clock pins and the
 clock gates, so the designed SRAM advance is not part of it. The 0.644 ns
-of the whole sign-off run on the earlier final layout is therefore a spread
-among registers. That layout was not measured by group. On the layout
-measured here sign-off reports 1.176 ns (1.123 ns with the views'
-parasitics). The latest 32 pins are read capture registers of
-``reference_slot[5]`` (2.83 to 3.14 ns), whose gated clock branch reaches
-their band from the far side of the SRAM. Without the 528 read capture
-registers the registers spread by 0.554 ns, and the latest of those are
-registers whose clock the ECO delays through one or two buffers to give
-their logic more time (302 registers, up to 2.571 ns). The port registers
-lie within 0.138 ns of the mean at every corner at sign-off, against its
-bound of 0.5 ns.
+of the whole sign-off run on the layout of ``ade7cbc`` was therefore a
+spread among registers, which that layout does not allow to break down
+further. On the closing layout the registers spread by 0.999 ns in the
+views' parasitics. The latest pins are read capture registers whose gated
+clock branch reaches their band from the far side of an SRAM (up to
+3.254 ns), and registers whose clock the ECO delays through one or two
+buffers to give their logic more time (154 registers, up to 2.887 ns).
+Without the read capture registers the spread is 0.689 ns. The port
+registers lie within 0.108 ns of each other at the slow corner.
 
 Clock gating is in two levels. Unit gates cut the clock of a unit or of a
 correlator segment bank that has no work. Below them, every pipeline and state
