@@ -64,6 +64,10 @@ Trial S1              global route     -0.057     -0.40      0.100      66      
 Trial S1              ECO              -0.144     -0.97      0.027      66            0     2,686,533     ``closure_trials.rst``
 Sign-off, trial S1    final            -0.088     -0.43      0.025      66            0     2,686,533     ``closure_trials.rst``
 Trial S3              ECO              -0.275     -1.68      0.013      34            0     2,679,666     ``closure_trials.rst``
+S1, tap split, upsize ECO              -0.066     -0.62      0.028      66            0     2,686,575     ``closure_trials.rst``
+Rebuild of that flow  ECO              -0.627     -41.28     -0.074     55            0     2,695,583     ``closure_trials.rst``
+Closing layout        ECO              -0.101     -0.55      0.030      66            0     2,685,903     ``signoff_closing.rst``
+Sign-off, closing     final            -0.034     -0.05      0.028      66            0     2,685,903     ``signoff_closing.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -87,7 +91,13 @@ and scan chain tables of the integration notes written from a saved layout,
 with runs on damaged inputs. ``power.rst`` records the power at idle,
 partial and full load on the saved final layout, from its extraction and
 from simulations with its delays, with runs on damaged activity files, so
-its row holds no timing figure.
+its row holds no timing figure. ``reset_tree.rst`` records the planned
+reset tree and the local tie cells, ``scan_out.rst`` the scan output gate,
+``timing_agreement.rst`` the flow's slack against sign-off's before and
+after the extraction fix, ``closure_trials.rst`` the setup closure trials
+and ECO variants, and ``signoff_closing.rst`` the closing sign-off run,
+with ``excerpts/signoff_closing.txt``. ``release_1.0.rst`` says why no
+release was made.
 
 3 Continuous integration
 ------------------------

@@ -35,6 +35,32 @@ S3 S1, placement seed 3       -0.087     -0.28     -0.275    -1.68    0.013     
 S1 with a second ECO          n/a        n/a       -0.194    -1.61    0.010      n/a         2,687,273
 ============================= ========== ========= ========= ======== ========== =========== ==========
 
+The ECO was then run again on the detailed route of S1 with the last
+repairs of the ECO stage, which the following table compares. Each row
+reruns the whole ECO stage from the same routed database, and the routed
+repair repeated S1's rounds exactly in every row.
+
+============================================= ========= ======== ========== ==========================
+ECO of S1                                     ECO WNS   ECO TNS  ECO hold   Sign-off
+============================================= ========= ======== ========== ==========================
+As in S1                                      -0.144    -0.97    0.027      setup -0.088 ns
+Tap split and upsizing (S1c)                  -0.066    -0.62    0.028      slack met, clock slew 352 ps
+Extra skew pass on all near misses            -0.130    n/r      -0.016     not run
+Far skew buffers out beyond 20 um             -0.251    n/r      0.030      not run
+Far skew buffers out beyond 60 um             -0.160    n/r      0.030      not run
+Far skew buffers made stronger                -1.348    n/r      -0.102     not run
+Slow clock pins' buffers made stronger        -0.728    n/r      0.022      not run
+Far skew buffers out beyond 100 um            -0.160    n/r      0.030      not run
+Far skew buffers out beyond 150 um, closing   -0.101    -0.55    0.030      setup -0.034 ns, 4 ends
+Closing, plus a skew pass on failing ends     -0.144    n/r      0.024      not run
+============================================= ========= ======== ========== ==========================
+
+A rebuild of the whole flow from the committed scripts of the first of
+these ECOs, at the same five threads on a loaded machine, did not repeat
+S1: global placement already differed by 27 cells, and the ECO ended at
+-0.627 ns. The layout results of one draw are therefore not repeated by a
+rebuild, and the closing layout is the draw S1 with the last ECO row.
+
 "Cures" are the router's crosstalk cures, "via estimates" the technology's
 via resistance in the wire estimates, and "skew pass" the ECO's useful
 skew without the hold condition on the scan input. D stopped ahead of
@@ -57,15 +83,26 @@ stopped during its ECO.
   layouts and put the SRAM input paths (address, enable) among the worst.
   At 0.3 ns (S1, S3) the global route came within 0.09 ns, and S1 ended
   the ECO at -0.144 ns with 0.97 ns of TNS, the best of all trials.
-- The remaining misses of S1 are in the thresholder: the enables of its
-  leaf clock gates (-0.14 ns) and the limit unit, a 12 by 8 multiply with
-  saturation and a compare in one cycle (-0.04 ns).
+- The remaining misses of S1 were in the thresholder: the enables of its
+  leaf clock gates (-0.14 ns, behind weak gates driving 100 to 150 fF,
+  which the upsizing of the last repairs fixed) and the limit unit, a 12
+  by 8 multiply with saturation and a compare in one cycle (-0.04 ns).
+- Legalizing moved 51 to 148 of about 300 skew buffers more than 20 um
+  from their registers, where the rows east of the test stack were full;
+  those 300 um away broke the clock slew limit. Every way of dealing with
+  them cost setup: keeping them met setup at sign-off and broke the slew
+  limit, taking out those beyond 150 um left four thresholder
+  ``band_sum`` endpoints 0.034 ns short at sign-off.
 
 3 Open
 ------
 
 The trials differ from one another by more than their changes explain:
-runs with small script differences ended 0.3 to 1 ns apart. Only one
-draw was made of most settings, so the table ranks the draws, not the
-settings. Sign-off was run on B and S1 (``timing_agreement.rst`` and the
-closing record).
+runs with small script differences ended 0.3 to 1 ns apart, and a rebuild
+with the same scripts did not repeat its draw. Only one draw was made of
+most settings, so the tables rank the draws, not the settings. Sign-off
+was run on B, on S1, on the tap split and upsizing ECO and on the closing
+layout (``timing_agreement.rst`` and the closing record). Setup closure
+needs either more room east of the test stack, where the thresholder's
+registers and their skew buffers crowd, or a pipeline stage in the
+thresholder's limit unit, neither of which was tried.

@@ -57,7 +57,8 @@ up.
 - Levels 2 and up and the reset pin's repeaters are routed at double
   spacing. Every tree cell and net is held against repair.
 - The reset pin reaches the synchronizer through ``sg13g2_buf_8``
-  repeaters every 400 um on the straight way (6 repeaters).
+  repeaters every 400 um on the straight way (6 repeaters), routed at
+  double spacing and held against repair.
 
 The final stage writes the tree's figures (``reports/reset_tree.rpt``).
 The following table gives them on the layout of variant B, at the slow
@@ -76,9 +77,12 @@ Level  Cell             Buffers  Fanout   Wire (um)  Slew (ns)  Arrival (ns)
 3 After
 -------
 
-The flow's figures of the tree on three layouts of different netlists
-(variants B and G, and the closing layout) are given in the following
-table. Recovery moved by 0.23 ns between them.
+The flow's figures of the tree on three layouts of different netlists and
+placements (variants B and G, and the closing layout) are given in the
+following table, from the final stage's report. Recovery moved by
+0.23 ns between B and G and by 1.05 ns to the closing layout, whose
+synchronizer is clocked about 0.3 ns later. Every figure stays above 2 ns
+of recovery slack.
 
 =============================== ========== ========== ========== ==========
 Layout                          Recovery   Removal    Recovery   Removal
@@ -86,15 +90,32 @@ Layout                          Recovery   Removal    Recovery   Removal
 =============================== ========== ========== ========== ==========
 Variant B                       3.361      0.766      4.848      0.353
 Variant G                       3.134      0.815      4.723      0.382
+Closing layout                  2.315      2.243      4.598      0.827
 =============================== ========== ========== ========== ==========
 
-At detailed placement the worst recovery went from -1.28 ns to +2.29 ns on
-the same netlist. Sign-off on variant B found the tree met and the reset
-pin's path to the second synchronizer stage missed by 0.26 ns. There the
-router's crosstalk cures had cut the last repeater's net and hung the
-synchronizer behind 16 buffers of their own, because the cures do not
-respect the hold on the net. The cures are now off for every layout
-session.
+Sign-off on the closing layout (run record "Closing sign-off run") gives
+the following figures against those of the first layout of the guarded
+RTL with the synthesis chain.
+
+=============================== ==================== ====================
+Item                            Synthesis chain      Planned tree
+=============================== ==================== ====================
+Recovery, slow                  +1.892 ns            +2.115 ns
+Recovery, fast                  +4.183 ns            +4.329 ns
+Removal, slow                   +1.010 ns            +2.227 ns
+Removal, fast                   +0.429 ns            +0.826 ns
+Buffers on the reset            263 in 16 levels     326 in 5 levels
+=============================== ==================== ====================
+
+The worst recovery check at sign-off is now the reset pin's path to the
+second synchronizer stage, under its 6 ns bound. At detailed placement the
+worst recovery went from -1.28 ns to +2.29 ns on the same netlist.
+
+Sign-off on variant B found the tree met and the reset pin's path to the
+second synchronizer stage missed by 0.26 ns. There the router's crosstalk
+cures had cut the last repeater's net and hung the synchronizer behind 16
+buffers of their own, because the cures do not respect the hold on the
+net. The cures are now off for every layout session.
 
 4 Tie cells
 -----------
@@ -111,16 +132,30 @@ and moves some tie cells (it removed 115 and added 39 on one layout).
 ======================== =========== ================== ===================
 Layout                   Tie nets    Largest fanout     Longest net (um)
 ======================== =========== ================== ===================
-Synthesis trees          2           19,770 (tree)      across the block
+Synthesis trees          2 cells     3,851 buffers      not measured
 Variant B                4,390       8                  1,565
+Closing layout           4,352       8                  1,626
 ======================== =========== ================== ===================
+
+The longest tie nets of the closing layout still run round an SRAM. The
+groups now stay within one neighbourhood, but a tie cell whose group lies
+in an SRAM's capture band is not a member of the band's exclusive region,
+so legalizing pushes it out of the band, to the far side of the SRAM
+(``tie_2662``: eight read capture registers in a channel, the tie cell
+200 um below them, 1,626 um of wire). 873 of the 4,352 tie nets are longer
+than 200 um. The fix, making each new tie cell and leaf buffer a member of
+the band that its group lies in, was written but not run before the
+closing layout, and is not part of the flow.
 
 5 Open
 ------
 
-The router warns of crosstalk on the longest tree nets (level 3 and the
-reset pin's repeater nets, estimated at 0.65 to 0.77 of the supply at
-placement). The nets are routed at double spacing, but no noise analysis
-was run on the routed layout, and sign-off does not check crosstalk. The
-flow reads removal at three thresholder reset pins 0.28 to 0.49 ns better
-than sign-off (``timing_agreement.rst``).
+- Tie cells in capture bands are pushed out of their band (section 4),
+  so 873 tie nets are longer than 200 um and the longest is 1,626 um.
+- The router warns of crosstalk on the longest tree nets (level 3 and the
+  reset pin's repeater nets, estimated at 0.65 to 0.77 of the supply at
+  placement, before the cures were turned off). The nets are routed at
+  double spacing, but no noise analysis was run on the routed layout, and
+  sign-off does not check crosstalk.
+- The flow reads removal at three thresholder reset pins 0.28 to 0.49 ns
+  better than sign-off on variant B (``timing_agreement.rst``).

@@ -54,6 +54,10 @@ Declaration order             ``reduction_start`` was read in the holding
                               register block ahead of its declaration.
 ============================= ================================================
 
+The guard did not change the RTL match: sign-off's check on the closing
+layout (run record "Closing sign-off run") reports the same five registers,
+so their cause lies elsewhere and is not yet found.
+
 Synthesis was read for every warning about an out-of-range read, an X source
 or a declaration order after the change. Before it, the log held one
 out-of-range read (``peak_fitter.sv``, the ``slot_ready`` read above), one

@@ -41,10 +41,34 @@ the behaviour: ``scan_out`` is low whenever ``scan_mode`` is low.
 3 Results
 ---------
 
-The closing layout's figures are given in the closing record. The chain
-tracer of ``make check-scan`` follows the gate when its second input comes
-from ``scan_mode``. On the layout of variant B sign-off found the 16 scan
-outputs driven by the gates with no buffer between gate and port, which
-its port buffer check refuses, because the port buffering of the layout
-passes over outputs that are constant in the layout's mode. Each scan
-output now gets its buffer one by one.
+The following table gives the checks on the last layout with the old
+chain ends and on the closing layout (``make checks`` on each database).
+
+================================== ====================== ======================
+Check                              ``ade7cbc``            Closing layout
+================================== ====================== ======================
+Four-state reset run, RTL          pass                   pass
+Four-state reset run, netlist      fail (``scan_out``)    pass, 64 cycles known
+Scan shift, 16 chains              pass, 1,332 to 1,334   pass, 1,332 to 1,333
+Sign-off port buffer check         pass                   pass
+================================== ====================== ======================
+
+The gate adds one input to the last register's net of each chain, and no
+path through it is timed in the functional mode. On the layout of trial B
+sign-off found the 16 scan outputs driven by the gates with no buffer
+between gate and port, which its port buffer check refuses, because the
+port buffering of the layout passes over outputs that are constant in the
+layout's mode. Each scan output now gets its buffer one by one. The
+exported netlist joins each scan output port to its buffer's net by an
+assignment, which the chain tracer did not read at first, so the scan
+check failed on the closing layout until the netlist reader took
+assignments (the failure and the fix are in the commit history). In the
+functional mode the constraints no longer cut paths to ``scan_out``,
+which sign-off found to match no path once the gate held it low.
+
+4 Open
+------
+
+Setup in the shift mode is met by 28 ns at sign-off, but the shift
+simulation runs the chains without delays, so the scan-out gate's timing
+is covered by sign-off's shift mode alone.

@@ -47,38 +47,43 @@ sign-off run, and fails where the two differ by more than 30 ps.
 3 Results
 ---------
 
-The following table compares the two layouts. "Before" is the layout of
-the old scripts, "after" the layout of the variant flow B (the fixed
-extraction, local ties and the planned reset tree), each against a
-``signoff run --only slack`` on the same database. Differences are the
-flow's slack minus sign-off's.
+The following table compares three layouts, each against a sign-off run
+on the same database: "before" is the first layout of the guarded RTL
+with the old scripts, "B" the layout of trial B (``closure_trials.rst``)
+with the fixed extraction, and "closing" the closing layout (run record
+"Closing sign-off run"). Differences are the flow's slack minus
+sign-off's, at the 20 worst endpoints of sign-off on each side.
 
-=============================== ======================= =======================
-Item                            Before                  After
-=============================== ======================= =======================
-Setup, 20 worst endpoints       +0.240 to +0.580 ns     -0.127 to +0.000 ns
-Setup, worst endpoint           -0.124 / +0.421 ns      -0.258 / -0.385 ns
-Hold, 20 worst endpoints        -0.021 to +0.094 ns     -0.006 to +0.039 ns
-Removal at three reset pins     not among the 20        +0.284 to +0.488 ns
-Endpoints within 30 ps          8 of 40                 16 of 40
-=============================== ======================= =======================
+=============================== =================== =================== ===================
+Item                            Before              B                   Closing
+=============================== =================== =================== ===================
+Setup, differences              +0.240 to +0.580 ns -0.127 to +0.000 ns -0.086 to +0.003 ns
+Setup, worst, sign-off / flow   -0.124 / +0.421 ns  -0.258 / -0.385 ns  -0.034 / -0.100 ns
+Hold, differences               -0.021 to +0.094 ns -0.006 to +0.488 ns -0.038 to +0.004 ns
+Endpoints within 30 ps          8 of 40             16 of 40            34 of 40
+=============================== =================== =================== ===================
 
 The flow now reads setup up to 0.13 ns worse than sign-off, where it read
-up to 0.58 ns better. On the same database the flow's extraction gives
-3.3% more capacitance than sign-off's (median over 65,787 nets above
-5 fF) and the same resistance within 1%. Scaling the flow's capacitance
-down by that 3.3% in a trial moved the setup differences to between
--0.070 and +0.126 ns, so the remainder is not a single scale factor and
-the scale stays at sign-off's 1.12 and 0.88. The removal checks at three
+up to 0.58 ns better. On the closing layout 34 of the 40 endpoints agree
+within 30 ps. The six that do not are four thresholder ``band_sum``
+registers, where the flow reads 0.066 to 0.086 ns less setup slack, and
+two stream input registers, where it reads 0.036 to 0.038 ns less hold
+slack. On the same database of B the flow's extraction gives 3.3% more
+capacitance than sign-off's (median over 65,787 nets above 5 fF) and the
+same resistance within 1%. Scaling the flow's capacitance down by that
+3.3% in a trial moved the setup differences of B to between -0.070 and
++0.126 ns, so the remainder is not a single scale factor, and the scale
+stays at sign-off's 1.12 and 0.88. On B the removal checks at three
 reset pins of the thresholder read 0.28 to 0.49 ns better in the flow
-than in sign-off. Their cause was not found.
+than in sign-off. Their cause was not found, and they are not among the
+40 on the closing layout.
 
 4 Open
 ------
 
-The check fails on both layouts: 24 of 40 endpoints differ by more than
-30 ps after the fix. The ECO now aims at 0.10 ns of setup slack in the
-flow's own timing, which reads pessimistic at the worst endpoints. The
-routed repair of the router extracts on its own at nominal capacitance
-and read 0.18 ns more slack than the stage's extraction afterwards, so it
-is given that allowance on top.
+The check fails on the closing layout with 6 of 40 endpoints outside
+30 ps, all on the pessimistic side of the flow. The ECO aims at 0.10 ns
+of setup slack in the flow's own timing. The routed repair of the router
+extracts on its own at nominal capacitance and read 0.18 to 0.25 ns more
+slack than the stage's extraction afterwards, so it is given an
+allowance of 0.20 ns on top.

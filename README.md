@@ -9,43 +9,45 @@ fit, resamples the reference with a bicubic filter, and reports test pixels
 whose difference exceeds adaptive limits as 64-bit defect records. Eleven
 256x48 SRAMs hold the line buffers.
 
-![d2d, routed](runs/layout.png)
+![d2d, closing layout](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run
-ended in SIGNOFF FAIL: 27 checks pass, including timing in both modes at
-every corner, DRC (main rules), LVS, IR drop, power, equivalence and gate
-simulation, while `rtl` fails on five peak fitter register bits, `record`
-had no recorded figures yet (they have been recorded since, in
-`runs/signoff.csv`), and `mutants` is open at 25 of 30 against 26.
-The kit's extra DRC rules, density and the own reset check on `scan_out`
-are also open.
+The design is **not signed off**. The closing sign-off run on the layout
+of commit `485c590` ended in SIGNOFF FAIL: 26 checks pass, including DRC
+(main rules), LVS, IR drop, power, clocks, electrical rules, equivalence
+and gate simulation, while `slack` fails by 0.034 ns of setup at four
+thresholder registers, `record` fails because the run was not yet recorded,
+and `mutants` (25 of 30 against 26, a limit of the sign-off tool's proof)
+and `rtl` (five peak fitter register bits, cause not found) are open. The
+project's own checks pass on the same layout. The kit's extra DRC rules
+and density were not run. Every open item stands in `signoff/pending`, and
+`runs/signoff_closing.rst` gives the run.
 
-The RTL is frozen at `93398a3` (`runs/rtl_freeze.rst`). The layout figures
-come from the final layout of commit `ade7cbc` (131,132 cells after
-synthesis, routed, ECO applied), judged by the whole sign-off run recorded
-in `runs/signoff_final.rst`. Every open item stands in `signoff/pending`.
+The layout is one draw of the flow: a rebuild from the committed scripts
+gave a different placement and did not close either
+(`runs/closure_trials.rst`). The figures below come from the closing run
+unless another source is named.
 
 | Target (statement of work) | Measured | Source |
 |---|---|---|
-| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.013 ns (func, slow), +9.2 ns in shift | `runs/signoff_final.rst` |
-| Hold at the fast corner, 0.05 ns uncertainty | hold +0.024 ns | `runs/signoff_final.rst` |
-| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.203 ns | `runs/signoff_final.rst` |
+| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup -0.034 ns (func, slow, 4 endpoints); +28.4 ns in shift | `runs/signoff_closing.rst` |
+| Hold at the fast corner, 0.05 ns uncertainty | hold +0.028 ns | `runs/signoff_closing.rst` |
+| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.129 ns | `runs/signoff_closing.rst` |
 | Throughput 640 Mpixel/s per stream | 640 Mpixel/s | bench run `workload` |
-| Record latency at most 3 lines + 20 cycles | worst 784 cycles at full rate (bound 788), 1,553 at half rate (bound 1,556) | bench runs `workload`, `partial` |
+| Record latency at most 3 lines + 20 cycles | worst 1,553 cycles at half rate (bound 1,556), 1 cycle in hand at worst | own check on the closing layout |
 | Peak fitter within 450 cycles | worst 422 cycles | `peak_fitter` unit bench |
-| About 105,000 cells | 131,132 synthesized cells and 11 SRAMs | `runs/signoff_final.rst` |
-| Outline near 2:1, long edge south, 63% starting utilization | 3,083.0 x 1,561.1 um die, 63.0% at start, 74.1% final | `runs/signoff_final.rst`, `runs/placement.rst` |
-| Pins south in lane order, clock, reset and scan west | met | `runs/floorplan_check.rst` |
-| Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/signoff_final.rst` |
-| Full scan, 16 chains, clock gating | 16 chains of 1,332 to 1,334 flops shift correctly | `runs/signoff_final.rst` (own checks) |
-| At least 95% of flops behind clock gates | 99.78% | own check on the final layout |
-| Idle power at most 15% of full load | 3.3% (7.4 of 220.8 mW standard-cell power) | own check on the final layout |
-| Partial load at most 55% of full load | 38.1% (84.1 mW) | own check on the final layout |
-| Static IR drop at most 3% per rail | 0.33% | `runs/signoff_final.rst` |
-| DRC and LVS clean | DRC main rules and LVS pass; extra rules and density not run | `runs/signoff_final.rst` |
-| No control output unknown after reset | RTL passes; final netlist fails on `scan_out` | own check on the final layout, `runs/chain_ends.rst` |
+| About 105,000 cells | 130,774 synthesized cells and 11 SRAMs | `runs/signoff_closing.rst` |
+| Outline near 2:1, long edge south, 63% starting utilization | 3,083.04 x 1,561.14 um die (4,813,117 um2, limit 4,814,000), 74.0% final | `runs/signoff_closing.rst`, specification 11 |
+| Pins south in lane order, clock, reset and scan west | met | `runs/floorplan_check.rst`, `doc/pin_table.rst` |
+| Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/signoff_closing.rst` |
+| Full scan, 16 chains, clock gating | 16 chains of 1,332 to 1,333 flops shift correctly | own check on the closing layout |
+| At least 95% of flops behind clock gates | 99.78% | own check on the closing layout |
+| Idle power at most 15% of full load | 3.3% (9.37 of 284.54 mW of cells, with the layout's delays) | `runs/power.rst`, saved layout of the first run of this RTL |
+| Partial load at most 55% of full load | 36.2% (102.92 mW) | `runs/power.rst`, same layout |
+| Static IR drop at most 3% per rail | 0.28% (3.4 mV) | `runs/signoff_closing.rst` |
+| DRC and LVS clean | DRC main rules and LVS pass; extra rules and density not run | `runs/signoff_closing.rst` |
+| No control output unknown after reset | met in RTL and netlist, `scan_out` included | own check on the closing layout |
 
 ## Building and testing
 
@@ -70,7 +72,11 @@ Other targets: `make synth`, `make final` (routed database, DEF and GDS),
 corner and SDC per mode, from `VIEW_DB` and `VIEW_GDS`, which may name a
 saved copy), `make check-views` (the views read back against the layout and
 sign-off's port timing), `make clock-figures` (clock insertion delay, skew
-and reset arrival by group), `make checks` (the project's own checks),
+and reset arrival by group), `make checks` (the project's own checks), `make power` (power reports
+at idle, partial and full load from the layout's extraction and simulated
+activity), `make timing-agreement` (the flow's slack against a sign-off
+run's), `make datasheet-tables` (the pin, supply and scan chain tables of
+the integration notes),
 `make equiv` and `make signoff` (the final layout, the views, the whole
 sign-off run and the own checks). There is one level, so the flat timing of a hierarchy does not
 apply.
