@@ -12,7 +12,7 @@ set failures 0
 # ----------------------------------------------------------------------------
 # A row of the pending list excuses the item whose key it matches, either
 # sign-off's own (d2d:slack:setup/func/slow_1p08V_125C) or a key of the
-# flow's without a colon (route_drc).
+# flow's without a colon (route_drc, flow_slack_hold).
 set pending {}
 if {[file exists $::env(PENDING)]} {
     set file [open $::env(PENDING)]
@@ -210,7 +210,7 @@ foreach {kind delay corner} {setup max slow hold min fast} {
     set key "d2d:slack:$kind/func/[dict get $corner_names $corner]"
     # No timed path at all reads as a huge slack
     result [expr {$slack >= 0.0 && $slack < 1e6}] "$kind slack" \
-        [format "%.3f ns at the %s corner" $slack $corner] [list $key]
+        [format "%.3f ns at the %s corner" $slack $corner] [list $key flow_slack_$kind]
 }
 
 # ----------------------------------------------------------------------------

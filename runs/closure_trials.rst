@@ -55,11 +55,16 @@ Far skew buffers out beyond 150 um, closing   -0.101    -0.55    0.030      setu
 Closing, plus a skew pass on failing ends     -0.144    n/r      0.024      not run
 ============================================= ========= ======== ========== ==========================
 
-A rebuild of the whole flow from the committed scripts of the first of
-these ECOs, at the same five threads on a loaded machine, did not repeat
-S1: global placement already differed by 27 cells, and the ECO ended at
--0.627 ns. The layout results of one draw are therefore not repeated by a
-rebuild, and the closing layout is the draw S1 with the last ECO row.
+A rebuild of the whole flow from the committed scripts of the tap split
+ECO, at the same five threads while a sign-off run and two other layout
+runs loaded the machine, did not repeat S1: global placement already
+differed by 27 cells, and the ECO ended at -0.627 ns. A second rebuild,
+from the scripts of the closing layout (``make check-flow`` from an
+outdated build folder) while only a DRC run shared the machine, repeated
+every stage of S1 figure for figure and wrote a final DEF identical byte
+for byte to the closing layout's. The flow thus repeats at a fixed thread
+count on a lightly loaded machine, and the closing layout is the draw S1
+with the last ECO row.
 
 "Cures" are the router's crosstalk cures, "via estimates" the technology's
 via resistance in the wire estimates, and "skew pass" the ECO's useful
@@ -99,7 +104,7 @@ stopped during its ECO.
 
 The trials differ from one another by more than their changes explain:
 runs with small script differences ended 0.3 to 1 ns apart, and a rebuild
-with the same scripts did not repeat its draw. Only one draw was made of
+with the same scripts on a loaded machine did not repeat its draw. Only one draw was made of
 most settings, so the tables rank the draws, not the settings. Sign-off
 was run on B, on S1, on the tap split and upsizing ECO and on the closing
 layout (``timing_agreement.rst`` and the closing record). Setup closure

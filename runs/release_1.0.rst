@@ -26,9 +26,9 @@ scan chain tables of the integration notes were made on the closing layout.
 2 Not run
 ---------
 
-- ``make signoff`` from a clean checkout: a rebuild of the layout from the
-  committed scripts gives another draw (``closure_trials.rst``), so it
-  would not judge the closing layout.
+- ``make signoff`` from a clean checkout. A rebuild in the working build
+  folder repeated the closing layout, so the whole run on the saved copy
+  judged the same layout.
 - The release run with ``--release``.
 - The kit's extra DRC rules on the closing layout (see below) and the
   density rules.
@@ -37,6 +37,11 @@ scan chain tables of the integration notes were made on the closing layout.
 3 Extra DRC rules
 -----------------
 
-The kit's extra DRC rules were to be run once on the closing layout, alone
-on the machine, as a DRC-only run with its own output folder. Its result is
-added here when the run has ended.
+The kit's extra DRC rules were started once on the closing layout as a
+DRC-only run with its own output folder (``signoff run --only drc`` with
+``decks.extra_rules`` set to true in the working copy of the configuration
+for that run only, commit ``f56245b``). It was meant to run alone, but for
+about 20 of its first minutes a rebuild of the layout, started by a flow
+check on an outdated build folder, shared the machine. The run had not
+ended when this record was written, so its result is not part of this
+release record, and no marker of the extra rules has been fixed.

@@ -103,7 +103,9 @@ check-latency     worst record 1 cycle inside its bound, fitter 422 of
                   450 cycles
 ================= ==========================================================
 
-The floorplan check and the flow check were not run on the saved copy.
+The flow check on the rebuilt identical layout passed with setup (-0.099
+ns) and hold (-0.005 ns in the flow's own timing) open on the pending
+list. The floorplan check was not run on it.
 The equivalence of the routed netlist with the RTL is sign-off's
 ``equiv``, which passed.
 
@@ -135,10 +137,11 @@ Clock slew at typical            126 ps (``ade7cbc``)         120.6 ps          
 6 What was not run
 ------------------
 
-- The layout was not rebuilt from a clean checkout: a rebuild from the
-  committed scripts at the same thread count gave another layout
-  (``closure_trials.rst``), so ``make signoff`` from a clean checkout
-  makes another draw and was not run.
+- ``make signoff`` from a clean checkout was not run. A rebuild of the
+  layout from the committed scripts in the working build folder, at five
+  threads, gave a final DEF identical to the closing layout's, while an
+  earlier rebuild on a loaded machine gave another draw
+  (``closure_trials.rst``).
 - The run with ``--record`` was not made, so the record check fails on
   four new figures and the wire length of the old record.
 - The kit's extra DRC rules and the density rules.

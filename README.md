@@ -24,10 +24,10 @@ project's own checks pass on the same layout. The kit's extra DRC rules
 and density were not run. Every open item stands in `signoff/pending`, and
 `runs/signoff_closing.rst` gives the run.
 
-The layout is one draw of the flow: a rebuild from the committed scripts
-gave a different placement and did not close either
-(`runs/closure_trials.rst`). The figures below come from the closing run
-unless another source is named.
+A rebuild of the layout from the committed scripts at five threads
+repeated the closing layout byte for byte, while one on a heavily loaded
+machine gave another draw (`runs/closure_trials.rst`). The figures below
+come from the closing run unless another source is named.
 
 | Target (statement of work) | Measured | Source |
 |---|---|---|
