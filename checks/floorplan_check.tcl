@@ -207,8 +207,31 @@ foreach inst $cells {
     }
 }
 
-# The nets that a net reaches through buffers, inverters and delay cells,
-# itself first, each with the number of inversions on the way
+# Whether a net comes from the scan_mode port through buffers alone
+proc from_scan_mode {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_mode"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# The nets that a net reaches through buffers, inverters, delay cells and
+# the scan output gates (AND with scan_mode), itself first, each with the
+# number of inversions on the way
 proc buffered_nets {net} {
     set nets [list [list $net 0]]
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -216,7 +239,9 @@ proc buffered_nets {net} {
         foreach iterm [$source getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} $master]} continue
+            set scan_gate [expr {[string match sg13g2_and2_* $master] && [[$iterm getMTerm] getName] eq "A"
+                && [from_scan_mode [[$inst findITerm B] getNet]]}]
+            if {[$iterm isOutputSignal] || (![regexp {^sg13g2_(buf|inv|dlygate)} $master] && !$scan_gate)} continue
             set turn [string match sg13g2_inv* $master]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
