@@ -256,7 +256,10 @@ module peak_fitter_search (
     logic signed [7:0] whole         [2];
     logic              point_invalid [2];
 
-    logic        point_negative [2][3];
+    // The three sign bits of a line are one packed word, bit k for point k.
+    // As an unpacked 1-bit array, the RTL reader folds the inner dimension
+    // into a word whose bit order is the reverse of the netlist's names.
+    logic [2:0]  point_negative [2];
     logic [29:0] point_square   [2][3];
     logic [15:0] point_variance [2][3];
 

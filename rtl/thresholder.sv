@@ -38,13 +38,17 @@ module thresholder (
     logic       unit_clock;
     logic       unit_enable;
     logic       stage_valid;
+    logic [3:0] sum_accumulate;
+    logic       sum_band_end;
     logic       band_end;
     logic       update_valid;
     logic       update_dark;
+    logic       limit_valid;
     logic [4:0] flush_count;
 
-    assign unit_enable = sample_valid || stage_valid || flag_valid || band_end || update_valid
-                      || update_dark || swath_open || (flush_count != 5'd0);
+    assign unit_enable = sample_valid || stage_valid || flag_valid || (sum_accumulate != 4'd0)
+                      || sum_band_end || band_end || update_valid || update_dark || limit_valid
+                      || swath_open || (flush_count != 5'd0);
 
     clock_gate unit_gate (
         .clock       (clk),
@@ -166,8 +170,14 @@ module thresholder (
     // Band sums of absolute difference
     // ------------------------------------------------------------------------
 
+    // The four lanes' word sum is registered, and the band sums accumulate it
+    // one cycle later. The band end and the limit update follow one cycle
+    // later to match, which the segment's next band, at least 190 steps
+    // away, allows.
     logic [1:0]  stage_segment;
     logic [13:0] word_sum;
+    logic [13:0] sum_word;
+    logic [1:0]  sum_segment;
     logic [1:0]  band_end_segment;
     logic [95:0] band_sum;
     logic [1:0]  update_segment;
@@ -176,20 +186,39 @@ module thresholder (
     assign word_sum      = 14'(stage_absolute[11:0]) + 14'(stage_absolute[23:12])
                          + 14'(stage_absolute[35:24]) + 14'(stage_absolute[47:36]);
 
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            sum_accumulate <= 4'd0;
+            sum_band_end   <= 1'b0;
+            sum_segment    <= 2'd0;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                sum_accumulate[s] <= stage_valid && (stage_segment == 2'(s)) && segment_active[s]
+                                  && !swath_open;
+            end
+            sum_band_end <= stage_valid && stage_band_end && !swath_open;
+            sum_segment  <= stage_segment;
+        end
+    end
+
+    always_ff @(posedge unit_clock) begin
+        if (stage_valid) begin
+            sum_word <= word_sum;
+        end
+    end
+
     for (genvar s = 0; s < 4; s++) begin : segment_sum
-        logic accumulate;
         logic clear;
 
-        assign accumulate = stage_valid && (stage_segment == 2'(s)) && segment_active[s];
-        assign clear      = swath_open || (band_end && band_end_segment == 2'(s));
+        assign clear = swath_open || (band_end && band_end_segment == 2'(s));
 
         always_ff @(posedge unit_clock or negedge reset_n) begin
             if (!reset_n) begin
                 band_sum[24*s+:24] <= 24'd0;
             end else if (clear) begin
                 band_sum[24*s+:24] <= 24'd0;
-            end else if (accumulate) begin
-                band_sum[24*s+:24] <= band_sum[24*s+:24] + 24'(word_sum);
+            end else if (sum_accumulate[s]) begin
+                band_sum[24*s+:24] <= band_sum[24*s+:24] + 24'(sum_word);
             end
         end
     end
@@ -203,28 +232,40 @@ module thresholder (
             band_end         <= 1'b0;
             band_end_segment <= 2'd0;
         end else begin
-            band_end         <= stage_valid && stage_band_end && !swath_open;
-            band_end_segment <= stage_segment;
+            band_end         <= sum_band_end && !swath_open;
+            band_end_segment <= sum_segment;
         end
     end
 
     // One limit unit serves both polarities, bright in the first cycle after
-    // the band end and dark in the second. The next band of the segment
-    // starts at least 190 steps later.
+    // the band end and dark in the second. Its scaled MAD is registered and
+    // compared with the floor a cycle later, so each limit is written two
+    // cycles after its operands are loaded.
     logic [11:0] operand_mad;
     logic [7:0]  operand_gain;
     logic [11:0] operand_floor;
+    logic [11:0] scaled_mad;
+    logic [11:0] limit_scaled;
+    logic [11:0] limit_floor;
+    logic        limit_dark_pending;
+    logic [1:0]  limit_segment;
     logic [11:0] next_limit;
 
     always_ff @(posedge unit_clock or negedge reset_n) begin
         if (!reset_n) begin
-            update_valid   <= 1'b0;
-            update_dark    <= 1'b0;
-            update_segment <= 2'd0;
+            update_valid       <= 1'b0;
+            update_dark        <= 1'b0;
+            update_segment     <= 2'd0;
+            limit_valid        <= 1'b0;
+            limit_dark_pending <= 1'b0;
+            limit_segment      <= 2'd0;
         end else begin
-            update_valid   <= band_end && !swath_open;
-            update_dark    <= update_valid && !swath_open;
-            update_segment <= update_valid ? update_segment : band_end_segment;
+            update_valid       <= band_end && !swath_open;
+            update_dark        <= update_valid && !swath_open;
+            update_segment     <= update_valid ? update_segment : band_end_segment;
+            limit_valid        <= (update_valid || update_dark) && !swath_open;
+            limit_dark_pending <= update_dark;
+            limit_segment      <= update_segment;
         end
     end
 
@@ -241,18 +282,26 @@ module thresholder (
     end
 
     thresholder_limit limit_unit (
-        .mad   (operand_mad),
-        .gain  (operand_gain),
-        .floor (operand_floor),
-        .limit (next_limit)
+        .mad    (operand_mad),
+        .gain   (operand_gain),
+        .scaled (scaled_mad)
     );
+
+    always_ff @(posedge unit_clock) begin
+        if (update_valid || update_dark) begin
+            limit_scaled <= scaled_mad;
+            limit_floor  <= operand_floor;
+        end
+    end
+
+    assign next_limit = (limit_scaled > limit_floor) ? limit_scaled : limit_floor;
 
     for (genvar s = 0; s < 4; s++) begin : segment_limit
         logic write_bright;
         logic write_dark;
 
-        assign write_bright = update_valid && (update_segment == 2'(s)) && !swath_open;
-        assign write_dark   = update_dark && (update_segment == 2'(s)) && !swath_open;
+        assign write_bright = limit_valid && !limit_dark_pending && (limit_segment == 2'(s)) && !swath_open;
+        assign write_dark   = limit_valid && limit_dark_pending && (limit_segment == 2'(s)) && !swath_open;
 
         always_ff @(posedge unit_clock or negedge reset_n) begin
             if (!reset_n) begin

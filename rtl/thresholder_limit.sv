@@ -1,20 +1,18 @@
 // ============================================================================
-// thresholder_limit.sv  Scaled MAD limit above a floor
+// thresholder_limit.sv  Scaled MAD, saturated to 12 bits
 // ============================================================================
 
 module thresholder_limit (
     input  logic [11:0] mad,
     input  logic [7:0]  gain,
-    input  logic [11:0] floor,
-    output logic [11:0] limit
+    output logic [11:0] scaled
 );
 
-    // Gain is unsigned Q4.4
-    logic [15:0] scaled;
-    logic [11:0] saturated;
+    // Gain is unsigned Q4.4. The compare with the floor follows a register
+    // in the thresholder.
+    logic [15:0] product;
 
-    assign scaled    = 16'((20'(mad) * 20'(gain)) >> 4);
-    assign saturated = (scaled > 16'd4095) ? 12'd4095 : scaled[11:0];
-    assign limit     = (saturated > floor) ? saturated : floor;
+    assign product = 16'((20'(mad) * 20'(gain)) >> 4);
+    assign scaled  = (product > 16'd4095) ? 12'd4095 : product[11:0];
 
 endmodule
