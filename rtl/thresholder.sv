@@ -43,11 +43,13 @@ module thresholder (
     logic       band_end;
     logic       update_valid;
     logic       update_dark;
+    logic       product_valid;
     logic       limit_valid;
     logic [4:0] flush_count;
 
     assign unit_enable = sample_valid || stage_valid || flag_valid || (sum_accumulate != 4'd0)
-                      || sum_band_end || band_end || update_valid || update_dark || limit_valid
+                      || sum_band_end || band_end || update_valid || update_dark || product_valid
+                      || limit_valid
                       || swath_open || (flush_count != 5'd0);
 
     clock_gate unit_gate (
@@ -238,12 +240,18 @@ module thresholder (
     end
 
     // One limit unit serves both polarities, bright in the first cycle after
-    // the band end and dark in the second. Its scaled MAD is registered and
-    // compared with the floor a cycle later, so each limit is written two
-    // cycles after its operands are loaded.
+    // the band end and dark in the second. The products of the gain's two
+    // nibbles, their scaled sum and the compare with the floor take a cycle
+    // each, so each limit is written three cycles after its operands are
+    // loaded.
     logic [11:0] operand_mad;
     logic [7:0]  operand_gain;
     logic [11:0] operand_floor;
+    logic [15:0] partial_low;
+    logic [15:0] partial_high;
+    logic [11:0] partial_floor;
+    logic        product_dark;
+    logic [1:0]  product_segment;
     logic [11:0] scaled_mad;
     logic [11:0] limit_scaled;
     logic [11:0] limit_floor;
@@ -256,6 +264,9 @@ module thresholder (
             update_valid       <= 1'b0;
             update_dark        <= 1'b0;
             update_segment     <= 2'd0;
+            product_valid      <= 1'b0;
+            product_dark       <= 1'b0;
+            product_segment    <= 2'd0;
             limit_valid        <= 1'b0;
             limit_dark_pending <= 1'b0;
             limit_segment      <= 2'd0;
@@ -263,9 +274,12 @@ module thresholder (
             update_valid       <= band_end && !swath_open;
             update_dark        <= update_valid && !swath_open;
             update_segment     <= update_valid ? update_segment : band_end_segment;
-            limit_valid        <= (update_valid || update_dark) && !swath_open;
-            limit_dark_pending <= update_dark;
-            limit_segment      <= update_segment;
+            product_valid      <= (update_valid || update_dark) && !swath_open;
+            product_dark       <= update_dark;
+            product_segment    <= update_segment;
+            limit_valid        <= product_valid && !swath_open;
+            limit_dark_pending <= product_dark;
+            limit_segment      <= product_segment;
         end
     end
 
@@ -281,16 +295,24 @@ module thresholder (
         end
     end
 
+    always_ff @(posedge unit_clock) begin
+        if (update_valid || update_dark) begin
+            partial_low   <= 16'(operand_mad * operand_gain[3:0]);
+            partial_high  <= 16'(operand_mad * operand_gain[7:4]);
+            partial_floor <= operand_floor;
+        end
+    end
+
     thresholder_limit limit_unit (
-        .mad    (operand_mad),
-        .gain   (operand_gain),
-        .scaled (scaled_mad)
+        .partial_low  (partial_low),
+        .partial_high (partial_high),
+        .scaled       (scaled_mad)
     );
 
     always_ff @(posedge unit_clock) begin
-        if (update_valid || update_dark) begin
+        if (product_valid) begin
             limit_scaled <= scaled_mad;
-            limit_floor  <= operand_floor;
+            limit_floor  <= partial_floor;
         end
     end
 

@@ -3,16 +3,16 @@
 // ============================================================================
 
 module thresholder_limit (
-    input  logic [11:0] mad,
-    input  logic [7:0]  gain,
+    input  logic [15:0] partial_low,
+    input  logic [15:0] partial_high,
     output logic [11:0] scaled
 );
 
-    // Gain is unsigned Q4.4. The compare with the floor follows a register
-    // in the thresholder.
-    logic [15:0] product;
+    // The partial products are the MAD times the low and the high nibble of
+    // the gain, which is unsigned Q4.4
+    logic [19:0] product;
 
-    assign product = 16'((20'(mad) * 20'(gain)) >> 4);
-    assign scaled  = (product > 16'd4095) ? 12'd4095 : product[11:0];
+    assign product = (20'(partial_low) + (20'(partial_high) << 4)) >> 4;
+    assign scaled  = (product > 20'd4095) ? 12'd4095 : product[11:0];
 
 endmodule
