@@ -26,13 +26,18 @@ if {$timing_mode eq "synthesis"} {
     set timing_mode flow
 }
 
+# Synthesis aims 0.5 ns inside the clock. Its own estimate of the layout
+# is met with a few picoseconds to spare otherwise, and placement moves the
+# worst paths by 0.3 to 1 ns from one draw to the next.
+set synthesis_margin [expr {$reset_bounded ? 0.0 : 0.5}]
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 set clock_period [dict get {func 6.25 flow 6.25 shift 40.0} $timing_mode]
 
 create_clock -name clk -period $clock_period [get_ports clk]
-set_clock_uncertainty -setup 0.19 [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.19 + $synthesis_margin}] [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
