@@ -62,7 +62,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize
+synthesize -effort high
 
 report_results            > $report_dir/synth_results.txt
 report_cell_usage         > $report_dir/synth_cells_by_module.txt
