@@ -37,7 +37,9 @@ $(STAMP_DIR)/%.md5: %
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 # A stage reads the settings up to the end of its own section, so a change
-# to a later section leaves it standing.
+# to a later section leaves it standing. A comment right below the lower
+# rule of a title is no title, or the stamp would end before the values of
+# that section.
 SECTION_floorplan    := Floorplan
 SECTION_pins         := Pins
 SECTION_scan_insert  := Scan
@@ -53,7 +55,8 @@ SECTION_eco          := ECO
 SECTION_final        := ECO
 
 settings_up_to = awk -v section="$(SECTION_$(1))" \
-	'prior ~ /^\# -+$$/ && /^\# [A-Z]/ { if (found) exit; if (substr($$0, 3) == section) found = 1 } { print; prior = $$0 }' \
+	'prior ~ /^\# -+$$/ && before !~ /^\# [A-Z]/ && /^\# [A-Z]/ { if (found) exit; if (substr($$0, 3) == section) found = 1 } \
+	{ print; before = prior; prior = $$0 }' \
 	$(FLOW_SCRIPTS)/settings.tcl
 
 $(STAMP_DIR)/settings/%.md5: $(FLOW_SCRIPTS)/settings.tcl

@@ -110,6 +110,13 @@ set placement_seed      1
 set utilization_max     0.85
 set port_buffer         sg13g2_buf_2
 
+# SRAM clocks run this much ahead of the registers. Routed layouts measured
+# up to 0.3 ns more than the target, which went from the SRAM input paths,
+# so the target is 0.3 ns. Global and detailed placement already time the
+# SRAM clock pins with it, so it is set among their settings and a change
+# reruns them.
+set sram_clock_advance  0.3
+
 # Local tie cells, and the planned reset tree from the leaves up
 set tie_fanout_max      8
 set tie_span_max        100.0
@@ -145,10 +152,7 @@ set unit_gate_patterns {
     *ring.ring_?_gate.gate_cell
 }
 
-# SRAM clocks run this much ahead of the registers. Routed layouts measured
-# up to 0.3 ns more than the target, which went from the SRAM input paths,
-# so the target is 0.3 ns.
-set sram_clock_advance  0.3
+# SRAM clock tap
 set sram_clock_buffer   sg13g2_buf_8
 set sram_buffer_delay   0.25
 
