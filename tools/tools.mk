@@ -8,8 +8,9 @@ SIM_TOOL        := poppy
 EQUIV_TOOL      := eqcheck
 IMAGE_TOOL      := openroad
 
-# The layout repeats exactly only at the thread count that made it
-FLOW_THREADS    ?= 5
+# The layout repeats exactly only at the thread count that made it, so an
+# exported FLOW_THREADS is ignored; the make command line may still set it
+FLOW_THREADS    := 5
 TOOL_HOOKS      := tools/hooks
 
 # Synthesis: $(1) netlist, $(2) report folder
@@ -24,6 +25,7 @@ endef
 # Layout stage: $(1) stage name, $(2) input database or empty, $(3) output database
 define run_layout
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	env -u SIGNOFF_MODE -u TIMING_MODE \
 	FLOW_STAGE=$(1) FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
 	DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
