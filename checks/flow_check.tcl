@@ -67,12 +67,6 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The constraints are read as sign-off reads them, in the functional mode
-# and behind the built tree
-set SIGNOFF_MODE func
-set ::clock_tree_built 1
-with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
-source $wire_rc_script
 # Each corner's parasitics are those of the ECO's last extraction
 foreach corner [dict keys $corner_libs] {
     set spef $::env(CHECK_SPEF)_$corner.spef
@@ -82,6 +76,14 @@ foreach corner [dict keys $corner_libs] {
     }
     read_spef -corner $corner $spef
 }
+
+# The constraints are read as sign-off reads them, in the functional mode,
+# behind the built tree and after the parasitics, from which they pick the
+# port delays' reference register
+set SIGNOFF_MODE func
+set ::clock_tree_built 1
+with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
+source $wire_rc_script
 
 # ----------------------------------------------------------------------------
 # Constraints

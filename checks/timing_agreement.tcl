@@ -16,9 +16,6 @@ dict for {corner libs} $corner_libs {
     }
 }
 read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
-set SIGNOFF_MODE func
-read_sdc $::env(SDC_FILE)
 foreach corner [dict keys $corner_libs] {
     set spef $::env(CHECK_SPEF)_$corner.spef
     if {![file exists $spef]} {
@@ -27,6 +24,13 @@ foreach corner [dict keys $corner_libs] {
     }
     read_spef -corner $corner $spef
 }
+
+# The parasitics go in first, as sign-off reads them, because the
+# constraints pick the port delays' reference register from the clock
+# arrivals as they are read
+set ::clock_tree_built 1
+set SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
 
 # Worst endpoints of one side in a sign-off timing table
 proc signoff_endpoints {file side} {

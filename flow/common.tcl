@@ -151,6 +151,12 @@ proc read_extraction {} {
         close $target
         read_spef -corner $corner $corner_spef
     }
+
+    # The port delays count from the register nearest the mean clock
+    # arrival, which the constraints pick as they are read. Read before any
+    # wire, they picked one whose clock came 37 ps ahead of the mean at the
+    # fast corner of the closing layout, so they are read again here.
+    read_sdc $::env(SDC_FILE)
 }
 
 # Tracks of overflow in a congestion report; the router writes none when

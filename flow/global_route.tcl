@@ -23,6 +23,11 @@ global_route -allow_congestion \
 set first_overflow [route_overflow $congestion_report]
 
 estimate_parasitics -global_routing
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. The session read them before
+# any wire, so they are read again on the routes' parasitics.
+read_sdc $::env(SDC_FILE)
 puts [format "global route: before repair setup %.3f ns, hold %.3f ns" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
