@@ -110,6 +110,21 @@ proc split_by_place {items limit {span 1e12}} {
     return $groups
 }
 
+# A cell placed for a group of pins in a capture band joins that band, so
+# that legalizing keeps it beside its pins. Pins on an SRAM count for the
+# band along its pin edge.
+proc join_band {inst items} {
+    set member [[lindex $items 0 0] getInst]
+    if {[[$member getMaster] isBlock]} {
+        set group [$::block findGroup "capture_[$member getName]"]
+    } else {
+        set group [$member getGroup]
+    }
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
+}
+
 proc centroid {items} {
     set x 0.0
     set y 0.0
@@ -174,6 +189,7 @@ dict for {master pins} $tie_pins {
     foreach group $groups {
         lassign [centroid $group] x y
         set tie [place_new $master "tie_cell_${tie_count}" $x $y]
+        join_band $tie $group
         set net [odb::dbNet_create $block "tie_${tie_count}"]
         [$tie findITerm $output] connect $net
         set xs [lmap pin $group {lindex $pin 1}]
@@ -261,6 +277,9 @@ while {[llength $level_items] > 1} {
             lassign [centroid $group] x y
         }
         set buffer [place_new $master "reset_buffer_${level}_${index}" $x $y]
+        if {$level == 0} {
+            join_band $buffer $group
+        }
         set net [odb::dbNet_create $block "reset_tree_${level}_${index}"]
         [$buffer findITerm X] connect $net
         foreach item $group {
