@@ -28,7 +28,8 @@ layout.read(globals()["def"], options)
 
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"merge_gds: no cell {top} in the DEF")
+    print(f"merge_gds: no cell {top} in the DEF", file=sys.stderr)
+    sys.exit(1)
 
 # ----------------------------------------------------------------------------
 # Cell layouts
@@ -57,7 +58,8 @@ for cell in list(layout.each_cell()):
 # Vias and generated via cells carry their own geometry from the LEF
 missing = [name for name in missing if not name.lower().startswith(("via", "sg13g2_fill", "sg13g2_decap"))]
 if missing:
-    sys.exit(f"merge_gds: no layout for {len(missing)} cells, such as {missing[:5]}")
+    print(f"merge_gds: no layout for {len(missing)} cells, such as {missing[:5]}", file=sys.stderr)
+    sys.exit(1)
 
 layout.write(out)
 print(f"merge_gds: {out} written, top {top}, {layout.cells()} cells")
