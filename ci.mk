@@ -27,10 +27,11 @@ ci-equiv: ci-flow
 # ----------------------------------------------------------------------------
 # The whole sign-off run on the final layout, then the project's own checks
 # on the same database. Run it from a clean checkout; it takes hours.
-SIGNOFF_OUT := build/signoff/d2d
+SIGNOFF_OUT   := build/signoff/d2d
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
 signoff: final views
-	signoff run signoff/d2d.toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/d2d.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(BUILD)/final.odb
