@@ -10,6 +10,26 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Cell changes, reroute and extraction. The changes run in the caller's
+# scope, so that the counts they set stay there.
+proc reroute {changes} {
+    remove_fillers
+    global_route -start_incremental
+    uplevel 1 $changes
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $::routing_layer_min \
+        -top_routing_layer $::routing_layer_max \
+        -output_drc $::report_dir/eco.drc.rpt
+    filler_placement $::fill_cells
+    global_connect
+    read_extraction
+}
+
+proc cell_box {name} {
+    [sta::sta_to_db_inst [lindex [get_cells $name] 0]] getBBox
+}
+
 read_extraction
 set setup_before [worst_slack -max -corner slow]
 set hold_before  [worst_slack -min -corner fast]
@@ -26,9 +46,9 @@ puts [format "eco: before repair setup %.3f ns, hold %.3f ns" $setup_before $hol
 #
 # A register that misses setup on its logic alone, while its own outputs
 # and its hold have room, takes its clock through one buffer more in each
-# pass. Hold on its scan input is left to the repair that follows. The worst of these lie in the resampler's products, whose clock
-# comes about 0.25 ns earlier than that of the select registers that start
-# them.
+# pass. Hold on its scan input is left to the repair that follows. The
+# worst of these lie in the resampler's products, whose clock comes about
+# 0.25 ns earlier than that of the select registers that start them.
 proc delay_late_clocks {} {
     set delayed {}
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
@@ -41,7 +61,7 @@ proc delay_late_clocks {} {
         if {$output_slack < $::skew_room || $hold_slack < $::skew_room} continue
 
         # The buffer stands at its register, so that its wire adds no delay
-        set box [[sta::sta_to_db_inst [lindex [get_cells $register] 0]] getBBox]
+        set box [cell_box $register]
         set index [incr ::skew_buffers]
         set buffer [insert_buffer -buffer_cell $::skew_buffer -load_pins [list $register/CLK] \
             -location [list [microns [$box xMin]] [microns [$box yMin]]] \
@@ -62,7 +82,7 @@ proc remove_far_skew_buffers {} {
         lassign $pair buffer register
         set buffer_inst [$::block findInst $buffer]
         if {$buffer_inst eq "NULL"} continue
-        set register_box [[sta::sta_to_db_inst [lindex [get_cells $register] 0]] getBBox]
+        set register_box [cell_box $register]
         set buffer_box [$buffer_inst getBBox]
         set distance [microns [expr {abs([$buffer_box xMin] - [$register_box xMin])
             + abs([$buffer_box yMin] - [$register_box yMin])}]]
@@ -78,27 +98,19 @@ proc remove_far_skew_buffers {} {
 
 set skew_buffers 0
 set skew_pairs {}
-remove_fillers
-global_route -start_incremental
-for {set pass 0} {$pass < $skew_passes} {incr pass} {
-    delay_late_clocks
-}
-repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin \
-    -max_utilization [expr {100 * $utilization_max}]
-detailed_placement
-set far_skew_buffers [remove_far_skew_buffers]
-if {$far_skew_buffers} {
+reroute {
+    for {set pass 0} {$pass < $skew_passes} {incr pass} {
+        delay_late_clocks
+    }
+    repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin \
+        -max_utilization [expr {100 * $utilization_max}]
     detailed_placement
+    set far_skew_buffers [remove_far_skew_buffers]
+    if {$far_skew_buffers} {
+        detailed_placement
+    }
 }
 puts "eco: $far_skew_buffers skew buffers moved away from their registers were taken out"
-global_route -end_incremental
-detailed_route \
-    -bottom_routing_layer $routing_layer_min \
-    -top_routing_layer $routing_layer_max \
-    -output_drc $report_dir/eco.drc.rpt
-filler_placement $fill_cells
-global_connect
-read_extraction
 puts [format "eco: %d clock buffers added, setup %.3f ns, hold %.3f ns" $skew_buffers \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
@@ -107,31 +119,24 @@ puts [format "eco: %d clock buffers added, setup %.3f ns, hold %.3f ns" $skew_bu
 # ----------------------------------------------------------------------------
 # Only a database that misses gets new cells, so that a clean route is
 # left as it stands.
+proc misses_margins {} {
+    expr {[worst_slack -max -corner slow] < $::eco_setup_margin
+        || [worst_slack -min -corner fast] < $::eco_hold_margin}
+}
+
 set rounds 0
-if {[info procs routed_repair] ne ""
-        && ([worst_slack -max -corner slow] < $eco_setup_margin
-            || [worst_slack -min -corner fast] < $eco_hold_margin)} {
+if {[info procs routed_repair] ne "" && [misses_margins]} {
     routed_repair [expr {$eco_setup_margin + $eco_repair_allowance}] $eco_hold_margin $report_dir/eco.drc.rpt
     read_extraction
     set rounds 1
 }
-while {$rounds < $eco_rounds
-        && ([worst_slack -max -corner slow] < $eco_setup_margin
-            || [worst_slack -min -corner fast] < $eco_hold_margin)} {
-    remove_fillers
-    global_route -start_incremental
-    repair_design -max_utilization [expr {100 * $utilization_max}]
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
-    detailed_placement
-    global_route -end_incremental
-    detailed_route \
-        -bottom_routing_layer $routing_layer_min \
-        -top_routing_layer $routing_layer_max \
-        -output_drc $report_dir/eco.drc.rpt
-    filler_placement $fill_cells
-    global_connect
-    read_extraction
+while {$rounds < $eco_rounds && [misses_margins]} {
+    reroute {
+        repair_design -max_utilization [expr {100 * $utilization_max}]
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+        detailed_placement
+    }
     incr rounds
 }
 
@@ -202,25 +207,17 @@ foreach inst [$block getInsts] {
 
 set leaf_buffers 0
 if {[dict size $long_leaves] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    dict for {name leaf} $long_leaves {
-        lassign $leaf length x y
-        set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
-        set index [incr leaf_buffers]
-        insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -location [list $x $y] \
-            -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
-        puts "eco: $name, $length um, [llength $loads] loads behind clock_leaf_buffer_$index"
+    reroute {
+        dict for {name leaf} $long_leaves {
+            lassign $leaf length x y
+            set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+            set index [incr leaf_buffers]
+            insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -location [list $x $y] \
+                -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
+            puts "eco: $name, $length um, [llength $loads] loads behind clock_leaf_buffer_$index"
+        }
+        detailed_placement
     }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route \
-        -bottom_routing_layer $routing_layer_min \
-        -top_routing_layer $routing_layer_max \
-        -output_drc $report_dir/eco.drc.rpt
-    filler_placement $fill_cells
-    global_connect
-    read_extraction
 }
 
 # ----------------------------------------------------------------------------
@@ -281,19 +278,11 @@ proc upsize_slow_drivers {} {
     return [dict size $resized]
 }
 
-remove_fillers
-global_route -start_incremental
-set clock_splits [split_clock_fanout]
-set upsized [upsize_slow_drivers]
-detailed_placement
-global_route -end_incremental
-detailed_route \
-    -bottom_routing_layer $routing_layer_min \
-    -top_routing_layer $routing_layer_max \
-    -output_drc $report_dir/eco.drc.rpt
-filler_placement $fill_cells
-global_connect
-read_extraction
+reroute {
+    set clock_splits [split_clock_fanout]
+    set upsized [upsize_slow_drivers]
+    detailed_placement
+}
 puts [format "eco: %d clock nets split, %d slow drivers upsized, setup %.3f ns, hold %.3f ns" \
     $clock_splits $upsized [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 

@@ -21,20 +21,15 @@ set resolution [expr {double($die_width) / [$block getDbUnitsPerMicron] / $image
 # Layout
 # ----------------------------------------------------------------------------
 # Display options go with each picture, as the session has no window
-set layout_options {
-    {{Nets/Power} false}
-    {{Nets/Ground} false}
-    {{Layers/TopMetal1} false}
-    {{Layers/TopVia1} false}
-}
-set options {}
-foreach option $layout_options {
-    lappend options -display_option $option
-}
-save_image -resolution $resolution {*}$options $stem.png
+set layout_options [list \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option {{Layers/TopMetal1} false} \
+    -display_option {{Layers/TopVia1} false}]
+save_image -resolution $resolution {*}$layout_options $stem.png
 
 # ----------------------------------------------------------------------------
 # Wire demand
 # ----------------------------------------------------------------------------
-save_image -resolution $resolution {*}$options \
+save_image -resolution $resolution {*}$layout_options \
     -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${stem}_demand.png
