@@ -37,6 +37,13 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
+# Registers keep free sites beside them through placement and the clock
+# tree, so that the ECO's clock buffers, which stand at their registers,
+# are legalized close by. The ECO's own sessions drop the padding.
+if {$stage ni {eco final}} {
+    set_placement_padding -masters [dict values $scan_cell_map] -right $register_padding
+}
+
 # Settings of the router's own, for the session and for this stage
 foreach hook [list $::env(TOOL_HOOKS)/session.tcl $::env(TOOL_HOOKS)/$stage.tcl] {
     if {[file exists $hook]} {

@@ -78,6 +78,7 @@ proc delay_late_clocks {} {
 # Buffers moved further than skew_buffer_reach are taken out again.
 proc remove_far_skew_buffers {} {
     set far {}
+    set distances {}
     foreach pair $::skew_pairs {
         lassign $pair buffer register
         set buffer_inst [$::block findInst $buffer]
@@ -86,9 +87,16 @@ proc remove_far_skew_buffers {} {
         set buffer_box [$buffer_inst getBBox]
         set distance [microns [expr {abs([$buffer_box xMin] - [$register_box xMin])
             + abs([$buffer_box yMin] - [$register_box yMin])}]]
+        lappend distances $distance
         if {$distance > $::skew_buffer_reach} {
             lappend far $buffer
         }
+    }
+    if {[llength $distances]} {
+        set distances [lsort -real $distances]
+        set within [llength [lsearch -all -exact -inline -not [lmap d $distances {expr {$d <= 50.0}}] 0]]
+        puts [format "eco: skew buffers from their registers after legalizing: %d, median %.1f um, %d within 50 um, farthest %.1f um" \
+            [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] $within [lindex $distances end]]
     }
     if {[llength $far]} {
         remove_buffers {*}[get_cells $far]

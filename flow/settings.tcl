@@ -106,6 +106,7 @@ set macro_strap_offset  5.0
 # Placement
 # ----------------------------------------------------------------------------
 set placement_density   0.70
+set register_padding    2
 set placement_seed      1
 set utilization_max     0.85
 set port_buffer         sg13g2_buf_2
