@@ -128,6 +128,16 @@ $(BUILD)/routed.png: $(call stamp,$(BUILD)/global_route.def flow/image.tcl)
 $(BUILD)/routed_overflow.png: $(call stamp,$(BUILD)/global_route.def flow/congestion_map.py)
 	python3 flow/congestion_map.py $(FLOW_REPORTS)/global_route.congestion.rpt $(BUILD)/global_route.def $@
 
+# Placement by unit for the README. Phony on purpose, like the datasheet
+# tables, so that a missing DEF fails here and never starts the flow.
+PLACEMENT_DEF ?= $(BUILD)/final.def
+
+.PHONY: placement-picture
+
+placement-picture:
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/placement_map.py \
+	    -rd def=$(PLACEMENT_DEF) -rd lefs="$(KIT_LEFS)" -rd out=runs/placement.png
+
 # ----------------------------------------------------------------------------
 # Clock tree and trial global route
 # ----------------------------------------------------------------------------
