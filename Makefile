@@ -256,4 +256,5 @@ chain-table:
 -include flow/views.mk
 -include checks/checks.mk
 -include checks/power.mk
+-include tools/mutant_proofs.mk
 -include ci.mk

@@ -48,7 +48,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle,band_limits",
       "+test=partial",
       "+test=zero_limits",
       "+test=fit_cases",

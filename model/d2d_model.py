@@ -156,7 +156,8 @@ def process_swath(swath):
                                    word.magnitudes)
             swath.candidates.append(Candidate(edge, row, word.word, record))
 
-    swath.trace = {"fits": fits, "offsets": offsets, "limits": limits, "test": test, "ref": ref}
+    swath.trace = {"fits": fits, "offsets": offsets, "limits": limits, "sad": sad, "test": test,
+                   "ref": ref}
 
 
 def capped_records(swath):

@@ -365,13 +365,25 @@ def case_fit_slots():
     return Case(stimulus, FLAG_EXACT, [check])
 
 
+SATURATING_MAD = 280
+
+
 @case
 def case_edges():
-    config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 200, 200)) for segment in range(4)]
+    config = [(SEGMENT_LIMITS + segment, limits_value(0, 0, 200, 200)) for segment in (0, 2, 3)]
+    config.append((SEGMENT_LIMITS + 1, limits_value(0xFF, 0, 200, 4095)))
     stimulus = start(config)
     shifts = [[(-1.7, -0.8), (0.4, 0.3), (-0.3, 0.5), (1.8, 0.7)]]
     smooth = Texture(505, shortest=10.0, longest=30.0, contrast=120.0)
     scene = textured_scene(32, 505, shifts, defects=0, texture=smooth)
+
+    # Segment 1's bright limit saturates in band 1. Its band 0 is darker by
+    # SATURATING_MAD, which scales to just above 4095, so a limit that
+    # wrapped to 12 bits instead would flag the bright steps of band 1.
+    darker = scene.test[0:16, SEGMENT_PIXELS:2 * SEGMENT_PIXELS] - SATURATING_MAD
+    scene.test[0:16, SEGMENT_PIXELS:2 * SEGMENT_PIXELS] = np.maximum(darker, 0)
+    for step, row in enumerate(range(16, 32, 3)):
+        scene.plant(row, SEGMENT_PIXELS + 17 + 37 * step, 1500)
 
     # Hard steps between the rails make the interpolation overshoot
     for row in range(18, 26):
@@ -401,6 +413,10 @@ def case_edges():
         offsets = swath.trace["offsets"][1]
         raw = resample_row(swath.trace["ref"], 20, offsets, 31, saturate=False)
         require(raw.min() < 0 and raw.max() > 4095, "no saturation in the resampler")
+
+        scaled = ((swath.trace["sad"][(1, 0)] >> 12) * 0xFF) >> 4
+        require(4095 < scaled < 4096 + 1300, f"segment 1 scaled MAD {scaled}")
+        require(swath.trace["limits"][1][0][1] == 4095, "segment 1 bright limit not saturated")
     return Case(stimulus, FLAG_EXACT | FLAG_LATENCY, [check])
 
 
@@ -669,6 +685,56 @@ def case_config():
         drain = [record for record in records if record["sequence"] == 1 and record["row"] >= 29]
         require(len(drain) >= 12, f"{len(drain)} drain records in the first swath")
     return Case(stimulus, FLAG_EXACT, [check])
+
+
+BAND_OFFSETS = [24, 32, 40, 48]
+LIMIT_MARGIN = 24
+
+
+@case
+def case_band_limits():
+    config = [(SEGMENT_LIMITS + segment, limits_value(0x90, 0xB0, 100, 120)) for segment in range(4)]
+    stimulus = start(config)
+    scene = textured_scene(32, 1101, [[(0.0, 0.0)] * 4], defects=0)
+
+    # Band 0 of each segment is brighter by its own offset, which its band
+    # sum scales into limits well above the floors for band 1. Band 1 holds
+    # steps between the floor and that limit, which only the floor flags,
+    # and steps over the limit.
+    for segment, offset in enumerate(BAND_OFFSETS):
+        columns = slice(segment * SEGMENT_PIXELS, (segment + 1) * SEGMENT_PIXELS)
+        scene.test[0:16, columns] = np.minimum(scene.test[0:16, columns] + offset, 4095)
+    for segment, offset in enumerate(BAND_OFFSETS):
+        bright_limit = offset * 0x90 >> 4
+        dark_limit = offset * 0xB0 >> 4
+        base = segment * SEGMENT_PIXELS
+        for step, row in enumerate(range(17, 31, 3)):
+            scene.plant(row, base + 11 + 47 * step, (100 + bright_limit) // 2)
+            scene.plant(row, base + 30 + 47 * step, -((120 + dark_limit) // 2))
+        scene.plant(20, base + 200, bright_limit + 150)
+        scene.plant(26, base + 220, -(dark_limit + 150))
+    stimulus.swath(SwathCycles(scene.test, scene.ref))
+    stimulus.idle(64)
+
+    def check(result):
+        swath = result.stream.swaths[0]
+        bright_limits, dark_limits = swath.trace["limits"][1]
+        for segment in range(4):
+            require(bright_limits[segment] > 100 + 2 * LIMIT_MARGIN
+                    and dark_limits[segment] > 120 + 2 * LIMIT_MARGIN,
+                    f"segment {segment}: band 1 limits {bright_limits[segment]}, "
+                    f"{dark_limits[segment]} too close to the floors")
+        for row, x, amount in scene.defects:
+            segment = x // SEGMENT_PIXELS
+            limit = bright_limits[segment] if amount > 0 else dark_limits[segment]
+            floor = 100 if amount > 0 else 120
+            step = abs(int(scene.test[row, x]) - int(scene.ref[row, x]))
+            require(step > limit + LIMIT_MARGIN or floor + LIMIT_MARGIN < step < limit - LIMIT_MARGIN,
+                    f"step {step} at row {row} pixel {x} near the limit {limit} or the floor")
+        records = [unpack(record) for record in result.exact if not record >> 63]
+        require(len(records) == 8 and {record["row"] for record in records} == {20, 26},
+                f"records {records}")
+    return Case(stimulus, FLAG_EXACT | FLAG_LATENCY, [check])
 
 
 # ============================================================================

@@ -85,8 +85,9 @@ for the check of the routed layout. ``views.rst`` records the hand-off
 views read back against the layout and sign-off's port timing, with the
 run on a damaged abstract, and the clock and reset arrivals by group.
 ``mutants.rst`` records the sign-off mutation check on the RTL, with the
-swath start cases written against its survivors, so its row in the table
-holds no layout figure. ``datasheet_tables.rst`` records the pin, supply
+swath start and band limit cases written against its survivors and the
+equivalence proofs of each survivor, so its row in the table holds no
+layout figure. ``datasheet_tables.rst`` records the pin, supply
 and scan chain tables of the integration notes written from a saved layout,
 with runs on damaged inputs. ``power.rst`` records the power at idle,
 partial and full load on the saved final layout, from its extraction and

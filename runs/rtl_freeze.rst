@@ -5,67 +5,176 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``93398a3``. From there on a change to ``rtl/``
+The RTL is frozen at commit ``8d11a72``. From there on a change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, given in
 its commit message.
 
-The freeze follows the first layout pass. Four changes before it came from
-the placement, clock tree and trial global route reports: the resampler's
-coefficient registers were copied per column and lane to cut a 2.1 ns fanout
-tree, the synchronized reset was taken out of the line buffers' unit clock
-gate enable, the line buffers' row sources were registered per lane, and the
-correlator's squares got their own copy of the reference pixels.
+The first freeze, at ``93398a3``, followed the first layout pass. After it
+the peak fitter's slot-ready read was guarded against the read pointer's
+unused fourth code, and ``reduction_start`` was declared ahead of its first
+read. The guard did not change sign-off's register match, which still
+reported five peak fitter registers. The new freeze answers that finding
+and the thresholder paths that failed setup in the closing sign-off run
+(run record "Closing sign-off run").
 
-The function checks on the frozen RTL gave the following results
-(``signoff run --only lock,design,bench,coverage,mutants``).
+1 Changes
+---------
 
-=========== ========== ==================================================
-Check       Result     Figure
-=========== ========== ==================================================
-lock        pass       2 of 2
-design      pass       14 of 14
-bench       pass       15 of 15, 12 runs, 640 Mpixel/s
-coverage    pass       lines and branches above 90%
-mutants     open       24 of 30 caught (26 needed), control draw passed
-=========== ========== ==================================================
+The closing sign-off run missed setup at four endpoints, by 0.050 ns in
+all. The following table lists them, and the limit registers' worst
+endpoint, with the slack that the run read at the slow corner.
 
-The synthesized size at freeze is 131,143 cells and the 11 SRAMs.
+================================================================ ====================== ==========
+Endpoint                                                         Startpoint             Slack (ns)
+================================================================ ====================== ==========
+``u_thresholder.band_sum[43]``                                   ``stage_absolute[24]`` -0.034
+``u_thresholder.band_sum[20]``                                   ``stage_absolute[24]`` -0.011
+``u_line_buffers.reference_slot[2].reference_ram.read_data[31]`` SRAM read data         -0.003
+``u_line_buffers.reference_slot[2].reference_ram.read_data[27]`` SRAM read data         -0.001
+``u_thresholder.limit_bright[13]``                               ``operand_gain[3]``    +0.059
+================================================================ ====================== ==========
 
-Changes after the freeze
-------------------------
+The RTL changes of the freeze are listed in the following table.
 
-The following table lists each change to ``rtl/`` after the freeze with the
-report that gave its reason.
+======================== ====================================================
+Change                   Reason
+======================== ====================================================
+Word sum registered      The four-lane sum of absolute differences and the
+                         24-bit accumulate of ``band_sum`` shared one cycle.
+                         The word sum is now registered (``sum_word``, with
+                         ``sum_accumulate``, ``sum_band_end`` and
+                         ``sum_segment``) and accumulated a cycle later. The
+                         band end and the limit update follow a cycle later
+                         to match.
+Limit multiply split    The 12x8 multiply and the compare with the floor
+                         left 0.059 ns. The MAD times each nibble of the
+                         gain is now registered (``partial_low``,
+                         ``partial_high``), their scaled and saturated sum a
+                         cycle later (``limit_scaled``, ``limit_floor``),
+                         and the compare with the floor writes the limit in
+                         the third cycle (``product_valid``,
+                         ``limit_valid`` and their segment and polarity
+                         registers), so ``limit_bright`` and ``limit_dark``
+                         are written two cycles later than before. A first
+                         version that registered only the saturated product
+                         (commit ``89f2480``) read -0.51 ns from
+                         ``operand_gain`` to ``limit_scaled`` on one
+                         placement, 42 cells deep.
+Fitter point signs       ``point_negative`` is a packed word a line
+packed                   (``logic [2:0] point_negative [2]``) in place of an
+                         unpacked 1-bit ``[2][3]`` array.
+======================== ====================================================
 
-============================= ================================================
-Change                        Reason
-============================= ================================================
-Peak fitter slot read guarded The sign-off run on the first full layout failed
-                              its RTL match on five peak fitter register bits
-                              (``u_peak_fitter.multiplier.operand_tag[6]`` and
-                              four bits of ``u_peak_fitter.search.point_negative``).
-                              The two-bit read pointer of the three-entry slot
-                              ring indexed ``slot_ready`` directly, so its
-                              unused fourth code read past the end, where the
-                              RTL gives X and synthesis any value. The read
-                              now selects among the three slots and gives
-                              "not ready" for the fourth code.
-Declaration order             ``reduction_start`` was read in the holding
-                              register block ahead of its declaration.
-============================= ================================================
+The register check of sign-off reads the RTL with its own reader, which
+inferred a memory for the unpacked 1-bit array and folded the inner
+dimension into a 3-bit word with element 0 at bit 2. It therefore named RTL
+element ``[l][0]`` as ``[l][2]``, while the netlist keeps ``[l][k]``, and
+found ``point_negative[*][0]`` and ``[*][2]`` different, together with
+``operand_tag[6]`` of the multiplier, which reads them through
+``term_negative``. In a packed word bit ``k`` has the same name in both.
+The two SRAM read captures are not touched by this freeze.
 
-The guard did not change the RTL match: sign-off's check on the closing
-layout (run record "Closing sign-off run") reports the same five registers,
-so their cause lies elsewhere and is not yet found.
+2 Limit update ahead of the next band
+-------------------------------------
 
-Synthesis was read for every warning about an out-of-range read, an X source
-or a declaration order after the change. Before it, the log held one
-out-of-range read (``peak_fitter.sv``, the ``slot_ready`` read above), one
-use ahead of declaration (``reduction_start``) and the warning that the
-choice ahead of the reset pins is built of gates. The lint pass of synthesis
-with its list of simulation and synthesis differences gave no further
-finding in any unit. After the change one warning is left: the choice
-ahead of the reset pins is the scan bypass multiplexer of the reset
-synchronizer, whose select (``scan_mode``) is static in operation and held
-by case analysis in every timing mode, so it cannot switch together with
-its data input. The synthesized size after the change is 130,774 cells.
+The specification (section 6) allows about 190 cycles between the end of a
+segment's sums and that segment's first word of the next band. At full rate
+the first word follows the band end by 193 steps. With the new RTL the dark
+limit is written seven cycles after the segment's last pixel is taken into
+stage 1, three cycles later than before. No multicycle or false path covers
+these registers. The only exceptions of the constraints are on ports: the
+ports cut in each mode, ``scan_in`` in the functional mode and ``rst_n``.
+
+The order is checked in simulation by ``tb/thresholder_limit_order.sv``,
+which is bound into the thresholder. At every pixel taken into stage 1 it
+requires that the bright and dark limits of that segment's last band end
+are written and that ``band_zero`` is clear, and it fails any limit write
+that follows no band end. It runs in the thresholder unit testbench and in
+the top-level testbench as built by ``tb/run_bench.sh``. Sign-off's bench
+does not list it, because sign-off's design check fails a bench that
+reaches inside the design (item ``bench/inside`` at the ``bind``, in
+``signoff run signoff/d2d.toml --only design``). The smallest margin seen
+was 187 cycles in both testbenches at ``89f2480`` and 186 cycles in the
+unit testbench at ``8d11a72``. The unit vectors gained a fourth swath
+of two bands without gaps for this, because the random gaps of the other
+swaths kept the unit margin at 190 cycles or more.
+
+The check was seen to fail on two copies of the RTL made outside the
+repository, in the unit testbench and in the top-level case ``workload``.
+The following table gives the first failure of each.
+
+============================================ ==========================================
+Copy                                         First failure
+============================================ ==========================================
+Limit writes delayed by 200 cycles           ``row 16 word 0 taken before the limits of
+                                             segment 0 were written``
+Band end moved to the next band's first word the same message
+============================================ ==========================================
+
+3 Directed test
+---------------
+
+Coverage left one thresholder branch open, the saturation of the scaled
+MAD in ``thresholder_limit``, which the closing run also left open. The
+top-level case ``edges`` now gives segment 1 a bright gain of 0xFF and a
+band 0 that is 280 darker than the reference. Its scaled MAD of 4446
+saturates the bright limit of band 1 at 4095, where a 12-bit wrap would
+give 350 and flag the six bright steps planted in band 1. The case's
+generator requires both figures. A copy of the RTL without the saturation
+fails ``edges`` at record 1726. The model test of a wrapping limit fails on
+the old ``edges`` case and passes on the new one.
+
+4 Results
+---------
+
+Every figure of this section comes from commit ``89f2480`` with the
+testbench and case changes above. All 7 unit testbenches passed
+(``tests/run_units.sh``, the thresholder's with 46,930 cycles), all 12 runs
+of ``tb/run_bench.sh`` passed, and the 40 model tests passed (``python3 -m
+pytest tests/model``). The following table compares sign-off's function
+figures (``signoff run signoff/d2d.toml --only coverage,bench``) and the
+synthesis of the flow run from this commit with the closing run.
+
+=============== ========================= ========================
+Item            Closing run (``485c590``) Freeze (``89f2480``)
+=============== ========================= ========================
+Bench           15 of 15, 640 Mpixel/s    15 of 15, 640 Mpixel/s
+Line coverage   99.717% (1,410 of 1,414)  99.722% (1,434 of 1,438)
+Branch coverage 98.305% (638 of 649)      98.473% (645 of 655)
+Cells           130,774                   131,214
+Registers       21,318                    21,367
+=============== ========================= ========================
+
+Before the ``edges`` change the same run gave 644 of 655 branches. The
+cell counts leave out the 11 SRAMs. The thresholder went from 2,829 to
+2,777 cells and from 44,739 to 45,784 um2 with its 49 new registers, and
+the fitter's point search gained 27 cells. The other 465 are in units
+whose RTL did not change (resampler +345, correlator +180, line buffers
+-136, fitter store +77 and smaller changes), and their cause was not looked
+into. Synthesis's estimate of the layout meets the clock by 0.03 ns, where
+it missed it by 0.004 ns before.
+
+The equivalence job of ``tools/equiv.mk`` found the synthesized netlist
+equivalent to the RTL of this commit, with ``scan_en`` held low and
+``scan_out`` left out as in every run of it. It took 84 s, 78 s of them in
+the check. It was run by hand with the commands of the ``equiv`` recipe,
+because ``make equiv`` would have started a new synthesis of that build
+folder.
+
+At ``8d11a72`` all 7 unit testbenches and all 12 runs of
+``tb/run_bench.sh`` passed again. Synthesis of that commit, aiming 0.5 ns
+inside the clock at high effort (commits ``54ed7a7`` and ``f03d991``), gave
+131,663 cells and 21,411 registers, and its estimate of the layout missed
+the tightened clock by 0.06 ns.
+
+5 What was not run
+------------------
+
+- The layouts of this RTL are judged in the closing runs, not here.
+- Sign-off's register check, so the fix of the point signs is not yet
+  confirmed by it. Gate simulation, mutants and the whole sign-off were
+  not run either.
+- The equivalence of the routed netlist.
+- The limit order check does not run in sign-off's bench. It also drops
+  out of every run on a flattened netlist, such as the mutants' and the
+  gate simulations', which holds no ``thresholder`` module.

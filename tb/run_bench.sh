@@ -11,12 +11,14 @@ build=build/bench/verilator
 logs=build/bench/logs
 mkdir -p "$build" "$logs"
 
-# Build, with the PDK's functional SRAM model
+# Build, with the PDK's functional SRAM model. The limit order check is
+# bound into the thresholder here only, because sign-off's design check
+# refuses a bench that reaches inside the design.
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
     --top-module d2d_tb -Mdir "$build" \
     -y rtl -y tb/models +libext+.sv +define+FUNCTIONAL \
-    tb/d2d_tb.sv \
+    tb/d2d_tb.sv tb/thresholder_limit_order.sv \
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$logs/build.log" 2>&1
 if [ $? -ne 0 ]; then
@@ -30,7 +32,7 @@ fi
 if [ $# -gt 0 ]; then
     runs=("$@")
 else
-    runs=(workload idle partial zero_limits fit_cases edges backpressure
+    runs=(workload idle,band_limits partial zero_limits fit_cases edges backpressure
           drain_start,start_at_capture,start_in_drain,start_while_stalled
           protocol reset config fit_slots)
 fi

@@ -11,6 +11,9 @@ build=build/units
 mkdir -p "$build"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
+# Checks bound into the units
+checks=(tb/thresholder_limit_order.sv)
+
 if [ $# -gt 0 ]; then
     units=("$@")
 else
@@ -22,7 +25,7 @@ failed=0
 for unit in "${units[@]}"; do
     verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
         --top-module "${unit}_tb" -Mdir "$build/$unit" +define+FUNCTIONAL \
-        "tb/units/${unit}_tb.sv" rtl/*.sv tb/models/*.sv \
+        "tb/units/${unit}_tb.sv" "${checks[@]}" rtl/*.sv tb/models/*.sv \
         "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$build/$unit.build.log" 2>&1

@@ -1,5 +1,5 @@
 # ============================================================================
-# test_case_coverage.py  Faulty fitters must change the case records
+# test_case_coverage.py  Faulty model steps must change the case records
 # ============================================================================
 
 import functools
@@ -76,6 +76,15 @@ def test_fit_cases_catch_a_cleared_offset(monkeypatch):
     assert changed("fit_cases", monkeypatch, d2d_model, "fit", clear_when_flat)
 
 
+def test_edges_catches_a_limit_that_wraps(monkeypatch):
+    def wrapped(previous_sad, gain, floor):
+        if previous_sad is None:
+            return floor
+        return max(floor, (((previous_sad >> 12) * gain) >> 4) & 0xFFF)
+
+    assert changed("edges", monkeypatch, d2d_model, "limit", wrapped)
+
+
 def test_drain_start_catches_offsets_left_from_the_old_swath():
     result = reference("drain_start")
     old, new = result.stream.swaths
@@ -91,3 +100,12 @@ def test_drain_start_catches_offsets_left_from_the_old_swath():
     expected = sum(1 for candidate in new.candidates if candidate.row >= 16)
     assert flagged > expected + 100
     assert np.all(np.array(left) != 0)
+
+
+def test_band_limits_catches_a_lost_band_sum(monkeypatch):
+    original = d2d_model.segment_sad
+
+    def lost(difference, segment):
+        return 0 if segment == 3 else original(difference, segment)
+
+    assert changed("band_limits", monkeypatch, d2d_model, "segment_sad", lost)

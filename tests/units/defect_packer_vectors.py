@@ -249,6 +249,17 @@ def build(seed):
     b.rows(0, 260, density=1.0, eos=b.eos(0, 0x00, 260), eos_before=5)
     b.idle(60)
 
+    # Records that arrive after an end-of-swath record has formed are counted
+    # until the next swath start, which clears them
+    b.open()
+    b.rows(0, 1, density=0.1, eos=b.eos(0, 0x00, 1), eos_before=0)
+    b.idle(40)
+    b.rows(1, 1, density=0.1)
+    b.idle(10)
+    b.open()
+    b.rows(0, 1, density=0.1, eos=b.eos(0, 0x00, 1), eos_before=0)
+    b.idle(60)
+
     # Reset with records in the FIFO and on the output
     b.ready = 0.0
     b.open()

@@ -168,6 +168,15 @@ def build(seed):
     b.idle(20)
     b.rows(0, 32, ["noise", "wide", "noise", "extreme"], gap=0.1)
     b.idle(10)
+
+    # Swath 4: two bands at full rate, so each segment's next band follows
+    # its band end as closely as the stream allows
+    fourth = Limits([0x30, 0x50, 0x80, 0xC0], [0x28, 0x60, 0x90, 0xB0],
+                    [100, 150, 200, 250], [90, 140, 190, 240], 0xFFFF_FFFF)
+    b.open(fourth)
+    b.idle(30)
+    b.rows(0, 32, ["noise", "wide", "noise", "wide"])
+    b.idle(10)
     return b.cycles
 
 
