@@ -68,6 +68,12 @@ S1, tap split, upsize ECO              -0.066     -0.62      0.028      66      
 Rebuild of that flow  ECO              -0.627     -41.28     -0.074     55            0     2,695,583     ``closure_trials.rst``
 Closing layout        ECO              -0.101     -0.55      0.030      66            0     2,685,903     ``signoff_closing.rst``
 Sign-off, closing     final            -0.034     -0.05      0.028      66            0     2,685,903     ``signoff_closing.rst``
+New RTL, R1           ECO              -0.599     -32.55     0.030      56            0     2,690,877     ``closure_causes.rst``
+Synthesis margin, R3  ECO              -0.522     -19.13     0.033      105           0     2,705,902     ``closure_causes.rst``
+Release scripts, R8   global route     0.176      0.00       0.100      58            n/r   2,702,596     ``closure_causes.rst``
+Release scripts, R8   ECO              0.029      0.00       0.042      58            0     2,702,870     ``closure_causes.rst``
+Sign-off, R8          final            0.121      0.00       0.040      58            0     2,702,870     ``closure_causes.rst``
+Ties to bands, R9     ECO              0.074      0.00       0.061      36            0     2,695,338     ``closure_causes.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -97,8 +103,10 @@ reset tree and the local tie cells, ``scan_out.rst`` the scan output gate,
 ``timing_agreement.rst`` the flow's slack against sign-off's before and
 after the extraction fix, ``closure_trials.rst`` the setup closure trials
 and ECO variants, and ``signoff_closing.rst`` the closing sign-off run,
-with ``excerpts/signoff_closing.txt``. ``release_1.0.rst`` says why no
-release was made.
+with ``excerpts/signoff_closing.txt``. ``closure_causes.rst`` records the
+builds that closed setup at its causes (R1 to R9), ``rebuild_repeat.rst``
+why an earlier rebuild differed and the stamp fix, and ``release_1.0.rst``
+the release runs.
 
 3 Continuous integration
 ------------------------

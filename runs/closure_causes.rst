@@ -1,0 +1,139 @@
+.. ============================================================================
+.. closure_causes.rst  Setup closure at the causes, and the release layout
+.. ============================================================================
+
+Setup closure at the causes
+===========================
+
+The closing sign-off run of commit ``485c590`` missed setup by 0.034 ns at
+the thresholder's band sums, and three physical attempts had not moved it
+(run record "Setup closure trials with sign-off's extraction"). The flow's
+worst paths moved by 0.3 to 1 ns with small script changes, so this round
+fixed the causes in the logic, the synthesis target and the placement, and
+judged each idea at placement and global route. The layout of commit
+``6ea7cff`` (build R8 below) met setup at sign-off with 0.121 ns to spare.
+
+1 Builds
+--------
+
+Every build ran the whole flow at five threads. Setup WNS is the flow's
+own at the end of each stage (ns); overflow is the global route's, in
+tracks. The first columns name what each build changed.
+
+===== ================================================ ======== ======== ======== ======== ======== ========
+Build Change                                           Placed   Tree     Global   Detailed ECO      Overflow
+===== ================================================ ======== ======== ======== ======== ======== ========
+R1    RTL of ``89f2480``, closing scripts              +0.006   -0.968   -0.512   -0.727   -0.599   56
+R2    R1 with A, B, C and ties in bands                -0.513   -0.151   -2.439   n/r      n/r      2,831
+R3    R2 with the split limit multiply and the         +0.141   +0.041   -0.692   -1.015   -0.522   105
+      0.5 ns synthesis margin at high effort
+R4    R3 with test stack back at 90 um, flow hold fix  -0.030   -0.936   -1.765   n/r      n/r      1,775
+R5    R4 without C                                     -0.200   -2.114   -1.745   n/r      n/r      1,515
+R6    R4 with register padding and the stamp fix       +0.052   -0.025   -1.746   -2.676   -0.928   45
+R7    R6 without B                                     +0.268   -0.009   -0.385   -0.542   n/r      53
+R8    R7 without C (release scripts)                   +0.151   -0.052   +0.176   +0.018   +0.029   58
+R9    R8 with repair's tie cells joined to bands       +0.103   -0.367   +0.072   -0.276   +0.074   36
+===== ================================================ ======== ======== ======== ======== ======== ========
+
+A is the test stack 130 um from the east edge (was 90 um), B a placement
+blockage of 60% density over the strip east of the test stack, and C the
+read clock gates held in their capture bands. n/r marks a stage that was
+not reached because the build was stopped.
+
+The synthesis margin is what made the logic robust. With the new RTL and
+the closing scripts (R1) the tree stage read -0.968 ns; with the margin
+(R3) the same placement ideas read +0.041 ns. The margin costs 1.7% of
+cells at medium effort; high effort gave fewer cells than medium with the
+margin (131,663 on the RTL of ``8d11a72``).
+
+2 East of the test stack
+------------------------
+
+On the closing layout the strip between the test stack and the east edge
+(x above 2,985 um, north of y = 760 um) was placed at 81.3% of its area,
+against about 72% in the open core. Its cells were the thresholder (37.6%
+of the strip's area), the configuration registers (17.3%), the resampler
+(12.6%), the line buffers' read path (6.4%), repair buffers (4.1%), reset
+buffers (1.2%) and tie cells (0.9%). Legalizing moved 186 of the ECO's
+skew buffers beyond 150 um on R3, and up to 300 um on the closing layout.
+
+A blockage of 60% over the strip (B) emptied it to 12% instead of holding
+it below 60%, and the cells it pushed out piled up at its foot and west of
+the test stack: 131 to 161% of routing demand there and 1,775 tracks of
+overflow on R4. The test stack moved 40 um west (A) narrowed the gap
+between the stacks instead. Both were dropped. What was kept is two free
+sites on the right of every scan flop through placement and the clock
+tree (``register_padding``, about 78,000 um2), which the ECO's sessions
+release. On R8 the ECO placed all 12 of its skew buffers within 50 um of
+their registers (median 5.7 um, farthest 21.9 um), and on R9 121 of 122
+(farthest 56.2 um). The strip still holds 78.5% of its area on R8, mostly
+the resampler.
+
+3 Read capture clock
+--------------------
+
+Holding each read clock gate in its capture band (C) placed it on the
+channel side of its SRAM, but left a long wire from the tree to the gate
+inside the channel, and the tree builder did not balance the gated branch:
+the test SRAMs' capture registers were clocked at 4.18 ns on R3 and 5.26
+ns on R6, against 2.20 ns at the registers they feed, and the path from
+``test_slot[2]`` read data to ``corr_test`` missed by 2.68 ns after
+detailed routing. C was dropped. The clock figures of the layout (``make
+clock-figures``, slow corner) are compared in the following table.
+
+========================================== ===================== ==================
+Figure (slow corner)                       Closing (``485c590``) R8 (``6ea7cff``)
+========================================== ===================== ==================
+All registers, earliest to latest          2.255 to 3.254 ns     2.175 to 2.833 ns
+Registers without ECO skew buffers         0.999 ns              0.658 ns
+Registers with ECO skew buffers            154, 2.404 to 2.887   12, 2.358 to 2.464
+Read capture registers                     2.292 to 3.254 ns     2.248 to 2.833 ns
+Registers besides the read captures        0.689 ns              0.402 ns
+SRAM clocks, mean                          2.232 ns              2.064 ns
+SRAM lead on the mean register (0.3 set)   0.192 ns              0.243 ns
+========================================== ===================== ==================
+
+The spread with the designed SRAM lead counted in (SRAM clocks taken 0.3
+ns later) is the same as without it on both layouts, because the SRAM
+clocks then lie inside the registers' range.
+
+4 Tie cells
+-----------
+
+The flow's own tie cells now join the capture band of their pins, so
+legalizing keeps them there. Their groups span 100 um at most before
+legalizing. The final layout has 4,349 tie nets of fanout 8 or less, but
+1,582 of them are longer than 100 um and the longest is 1,295 um. These
+are the 1,507 single-pin tie cells that the repair splits off for SRAM
+pins (named after the SRAM), which it then places beside the wrong SRAM or
+below the next one (``test_slot[2]`` pins tied from y = 835 um, 250 um
+below its pin edge). Joining such cells to the band of their pins after
+each repair (R9) did not keep them there: the longest was still 1,122 um.
+The cause in the repair's own tie placement is not found, and the item is
+open.
+
+5 Rebuild
+---------
+
+The release layout was rebuilt from a clean clone of commit ``e281ed2``
+(scripts equal to ``6ea7cff``) with an empty build folder, no HOME and the
+default five threads, while other layout runs and a sign-off run loaded
+the machine. Its synthesized netlist and final DEF are byte for byte those
+of R8:
+
+============== ==================================
+File           MD5
+============== ==================================
+``synth.v``    ``a18dce8faeb47a984cfc16ff1237a3c5``
+``final.def``  ``89cc4c4ecdbc23d8df4b388d43375af4``
+============== ==================================
+
+The run record "Rebuilds that repeat" gives why an earlier rebuild
+differed, and the stamp fix.
+
+6 Sign-off of R8
+----------------
+
+A run of the slack, electrical and clocks checks on R8 read setup +0.121
+ns and hold +0.040 ns, with all 40 slack items, 19 electrical items and 10
+clock items passing. The whole runs are recorded in "Release 1.0".
