@@ -94,16 +94,16 @@ Derate of cells and nets        5% early and late
 
 The block's own clock tree gives the insertion delays and skews in the
 following table, as minimum, mean and maximum latency from ``clk``. They
-were measured with ``make clock-figures`` on the closing layout (run record
-"Closing sign-off run"), and the block specification, section 9, gives
+were measured with ``make clock-figures`` on the layout of release 1.0
+(run record "Release 1.0"), and the block specification, section 9, gives
 them by group with their causes.
 
 ======================== ====== ===================== ========= ===================== =========
 Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ======================== ====== ===================== ========= ===================== =========
-All registers            21,318 2.255, 2.424, 3.254   0.999     0.975, 1.077, 1.362   0.386
-Port registers           178    2.295, 2.341, 2.403   0.108     1.010, 1.033, 1.082   0.072
-SRAM clocks              11     2.070, 2.232, 2.357   0.287     0.916, 0.980, 1.018   0.102
+All registers            21,411 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
+Port registers           178    2.252, 2.311, 2.383   0.131     0.990, 1.020, 1.052   0.062
+SRAM clocks              11     1.999, 2.064, 2.175   0.176     0.873, 0.901, 0.942   0.069
 ======================== ====== ===================== ========= ===================== =========
 
 The port budgets of section 5 count from the mean clock arrival at the

@@ -312,11 +312,11 @@ same time. A lead of 0.5 ns was planned first, but routed layouts measured
 up to 0.81 ns, which put the SRAM input paths among the worst setup paths,
 so the target is 0.3 ns.
 
-The clock tree of the closing layout gives the insertion delays in the
+The clock tree of the release layout gives the insertion delays in the
 following table. They were measured with ``make clock-figures`` in the
 functional mode at the slow and the fast corner, each in a session of its
-own with the parasitics of the hand-off views, on the layout of the run
-record "Closing sign-off run". The latency of a clock pin is taken midway
+own with the parasitics of the hand-off views, on the layout of release
+1.0 (run record "Release 1.0"). The latency of a clock pin is taken midway
 between its early and its late arrival, as sign-off takes it, and is given
 as minimum, mean and maximum. Port registers capture the stream inputs and
 ``defect_ready`` or drive the defect outputs.
@@ -324,45 +324,44 @@ as minimum, mean and maximum. Port registers capture the stream inputs and
 ========================== ====== ===================== ========= ===================== =========
 Clock pins                 Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ========================== ====== ===================== ========= ===================== =========
-SRAM clocks (``A_CLK``)    11     2.070, 2.232, 2.357   0.287     0.916, 0.980, 1.018   0.102
-Port registers             178    2.295, 2.341, 2.403   0.108     1.010, 1.033, 1.082   0.072
-Other registers            21,140 2.255, 2.425, 3.254   0.999     0.975, 1.078, 1.362   0.386
-SRAM read capture          528    2.292, 2.703, 3.254   0.963     0.985, 1.154, 1.362   0.377
-Delayed by the ECO         154    2.404, 2.654, 2.887   0.484     1.036, 1.150, 1.225   0.190
-Not delayed by the ECO     21,164 2.255, 2.422, 3.254   0.999     0.975, 1.077, 1.362   0.386
-All registers              21,318 2.255, 2.424, 3.254   0.999     0.975, 1.077, 1.362   0.386
+SRAM clocks (``A_CLK``)    11     1.999, 2.064, 2.175   0.176     0.873, 0.901, 0.942   0.069
+Port registers             178    2.252, 2.311, 2.383   0.131     0.990, 1.020, 1.052   0.062
+Other registers            21,233 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
+SRAM read capture          528    2.248, 2.468, 2.833   0.585     0.986, 1.062, 1.191   0.205
+Delayed by the ECO         12     2.358, 2.414, 2.464   0.106     1.013, 1.043, 1.075   0.061
+Not delayed by the ECO     21,399 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
+All registers              21,411 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
 ========================== ====== ===================== ========= ===================== =========
 
-The SRAM clock pins lead the mean register by 0.192 ns at the slow corner,
+The SRAM clock pins lead the mean register by 0.243 ns at the slow corner,
 against the designed advance of 0.3 ns (``sram_clock_advance`` in the
-layout settings), and the read capture registers by 0.471 ns, because
+layout settings), and the read capture registers by 0.404 ns, because
 those are clocked later than the mean. At the fast corner the lead is
-0.097 ns, because the SRAM taps are fitted at the slow corner and every
+0.113 ns, because the SRAM taps are fitted at the slow corner and every
 delay shrinks.
 
-The synchronized reset reaches the last of its 1,548 reset pins 5.892 ns
-after the clock edge at ``clk`` at the slow corner (2.444 ns at the fast
-corner). The second synchronizer stage is clocked at 2.593 ns, so 3.30 ns
+The synchronized reset reaches the last of its 1,563 reset pins 4.687 ns
+after the clock edge at ``clk`` at the slow corner (2.106 ns at the fast
+corner). The second synchronizer stage is clocked at 2.300 ns, so 2.39 ns
 pass from its clock pin to the last reset pin through the planned reset
 tree of five buffer levels. ``rst_n`` reaches its three loads (both
-synchronizer stages and the scan bypass multiplexer) by 3.700 ns (1.599 ns
+synchronizer stages and the scan bypass multiplexer) by 3.804 ns (1.651 ns
 at the fast corner) through six repeaters. Its input delay counts from the
-mean clock arrival, so about 1.3 ns of this is wire and buffers from the
+mean clock arrival, so about 1.5 ns of this is wire and buffers from the
 pin, against the bound of 6 ns.
 
 Sign-off reports as clock skew the spread between the earliest and the
 latest register clock pin, each latency taken midway as above, at the mode
 and corner where it is largest. It leaves out the SRAM clock pins and the
-clock gates, so the designed SRAM advance is not part of it. The 0.644 ns
-of the whole sign-off run on the layout of ``ade7cbc`` was therefore a
-spread among registers, which that layout does not allow to break down
-further. On the closing layout the registers spread by 0.999 ns in the
-views' parasitics. The latest pins are read capture registers whose gated
-clock branch reaches their band from the far side of an SRAM (up to
-3.254 ns), and registers whose clock the ECO delays through one or two
-buffers to give their logic more time (154 registers, up to 2.887 ns).
-Without the read capture registers the spread is 0.689 ns. The port
-registers lie within 0.108 ns of each other at the slow corner.
+clock gates, so the designed SRAM advance is not part of it. On the
+release layout the registers spread by 0.658 ns in the views' parasitics,
+against 0.999 ns on the closing layout of commit ``485c590``. The latest
+pins are read capture registers of the test SRAMs (up to 2.833 ns), whose
+gated branch runs from the tree across the channel. The ECO delays the
+clock of 12 registers through one buffer each to give their logic more
+time (154 on the closing layout). Without the read capture registers the
+spread is 0.402 ns. The port registers lie within 0.131 ns of each other
+at the slow corner.
 
 Clock gating is in two levels. Unit gates cut the clock of a unit or of a
 correlator segment bank that has no work. Below them, every pipeline and state

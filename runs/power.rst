@@ -8,9 +8,31 @@ Power at idle, partial and full load
 The power of the d2d macro was measured on the routed final layout at the
 typical corner (1.20 V, 25 C), with the parasitics of the layout's
 extraction and the switching activity of gate-level simulations that carry
-the layout's delays. Standard-cell power at idle is 3.3% and at partial
-load 36.2% of full load, within the limits of 15% and 55%, and 99.78% of
-the flip-flops sit behind a clock gate, against a target of 95%.
+the layout's delays. On the release layout standard-cell power at idle is
+3.4% and at partial load 36.5% of full load (276.24 mW), within the limits
+of 15% and 55%, and 99.78% of the flip-flops sit behind a clock gate,
+against a target of 95%.
+
+On the layout of release 1.0 (commit ``2db8a73``, final DEF
+``89cc4c4e``), ``make power`` in the clean clone of that commit gave the
+figures of the following table, with 100% of the 560,009 pins annotated in
+each case and 21,364 of 21,411 flip-flops (99.78%) behind a clock gate. The
+rest of this record gives the earlier run on the first layout of the
+guarded RTL, whose method the release run repeats.
+
+========= ========== ======== ============== ========== ======= ========= ===========
+Load      Case       Cycles   Cells (mW)     Share      Limit   SRAMs     Block (mW)
+                                                                (mW)
+========= ========== ======== ============== ========== ======= ========= ===========
+Idle      idle       4,221    9.52           3.4%       15%     0.002     9.53
+Partial   partial    17,397   100.77         36.5%      55%     5.36      106.13
+Full      workload   17,399   276.24         100%                51.82     328.03
+========= ========== ======== ============== ========== ======= ========= ===========
+
+The full load simulation of the release layout reported 23,190 timing
+check violations of the cell models (idle and partial reported none), and
+the testbench passed. Their cause was not looked into, so the full load
+figure carries that caveat. The release run took 64 minutes on 4 threads.
 
 1 Results
 ---------
