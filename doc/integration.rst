@@ -59,15 +59,15 @@ SRAMs (block specification, section 10.3).
 ---------------------
 
 The block's share of the chip's static IR-drop budget is 3% of the supply
-per net. The figures in the following table are taken from the closing
-sign-off run on the layout of commit ``485c590`` (run record "Closing
-sign-off run", section 1).
+per net. The figures in the following table are taken from the sign-off
+run of release 1.0 on the layout of commit ``2db8a73`` (run record
+"Release 1.0", section 2).
 
 =============================== ==================== ===============================
-Item                            Limit                Measured, run ``485c590``
+Item                            Limit                Measured, release 1.0
 =============================== ==================== ===============================
-Static IR drop, each supply     3% (36 mV)           0.28% (3.4 mV)
-Power, typical corner           none                 279.6 mW, 52.1 mW in the SRAMs
+Static IR drop, each supply     3% (36 mV)           0.32% (3.8 mV)
+Power, typical corner           none                 276.1 mW, 52.0 mW in the SRAMs
 =============================== ==================== ===============================
 
 Sign-off limits a chip's drop to 5% of the supply by default. Within that
@@ -254,23 +254,28 @@ to 4.
 11 Open items
 =============
 
-The items that sign-off still lists as open or failing on the closing
-layout (run record "Closing sign-off run") are given in the following
-table with their figures.
+The items that are open on the layout of release 1.0 (run record
+"Release 1.0") are given in the following table with their figures.
 
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
-Setup slack         -0.034 ns at 4 thresholder registers, func   a layout that meets setup and the clock
-                    mode, slow corner                            slew limit together
-Mutation check      25 of 30 mutants caught, 26 needed, the      one more mutant caught, or a proof that
-                    five survivors traced by hand as changing    ends within the tool's limit
-                    no output
-RTL match           5 of 21,579 registers' next states differ    the cause found in the check's
-                    from the RTL                                 counterexample and fixed
+Mutation check      25 of 30 mutants caught, 26 needed; of the   one more mutant caught, or a proof that
+                    five survivors two are proved to change no   ends within the sign-off tool's limit
+                    output, two are traced by hand, and one
+                    acts only on inputs that the block's own
+                    stream input never gives
+View of             the functional Liberty view asks up to       a view whose setup arc at ``test_valid``
+``test_valid``      0.356 ns less setup than the block needs     agrees with the block's timing; until
+                    (slow corner)                                then, give the chip 0.36 ns more margin
+                                                                 at this port
+View of             the shift Liberty view gives up to 0.417 ns  a view within the tolerance
+``scan_out``        more clock-to-output than the block has
+Tie nets            1,582 of 4,349 tie nets longer than 100 um,  tie cells of the SRAM pins kept at the
+                    the longest 1,295 um, all to SRAM pins       SRAMs' pin edges
 Extra DRC rules     not run                                      a run of the kit's extra rules
 =================== ============================================ ==========================================
 
 The pin, supply and scan chain tables and the clock figures come from the
-closing layout. The tables are regenerated from a layout with ``make
+release layout. The tables are regenerated from a layout with ``make
 datasheet-tables``.

@@ -74,6 +74,7 @@ Release scripts, R8   global route     0.176      0.00       0.100      58      
 Release scripts, R8   ECO              0.029      0.00       0.042      58            0     2,702,870     ``closure_causes.rst``
 Sign-off, R8          final            0.121      0.00       0.040      58            0     2,702,870     ``closure_causes.rst``
 Ties to bands, R9     ECO              0.074      0.00       0.061      36            0     2,695,338     ``closure_causes.rst``
+Sign-off, release 1.0 final            0.121      0.00       0.040      58            0     2,702,870     ``release_1.0.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to

@@ -30,8 +30,8 @@ Full      workload   17,399   276.24         100%                51.82     328.0
 ========= ========== ======== ============== ========== ======= ========= ===========
 
 The full load simulation of the release layout reported 23,190 timing
-check violations of the cell models (idle and partial reported none), and
-the testbench passed. Their cause was not looked into, so the full load
+check violations of the cell models on 5 instances (idle and partial
+reported none), and the testbench passed. Their cause was not looked into, so the full load
 figure carries that caveat. The release run took 64 minutes on 4 threads.
 
 1 Results

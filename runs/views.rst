@@ -13,6 +13,32 @@ committed). They were read back against that layout with the new
 with ``make clock-figures``. The Liberty views now exist for the shift mode
 beside the functional one at every corner.
 
+On the layout of release 1.0 (commit ``2db8a73``), ``make check-views``
+in the clean clone of that commit failed 6 of its 35 items. The abstract
+(size, pins, layers, edges, obstructions, supplies) agreed in every item.
+The port timing of the Liberty views agreed at the data and defect ports,
+but not at two groups, given in the following table as the view's figure
+less the one that sign-off's slack implies.
+
+================================ ============ ============ =============
+Item                             Difference   Bound        Corners
+================================ ============ ============ =============
+func setup, ``test_valid``       +0.356 ns    0.183 ns     slow
+                                 +0.213 ns    0.140 ns     typical
+                                 +0.135 ns    0.115 ns     fast
+shift output, ``scan_out[15]``   -0.417 ns    0.309 ns     slow
+                                 -0.251 ns    0.215 ns     typical
+================================ ============ ============ =============
+
+The view asks 0.356 ns less setup at ``test_valid`` than sign-off gives
+the block at the slow corner, so a chip timed on the view alone could
+miss setup there. One candidate cause is that ``test_valid`` reaches the
+enables of clock gates, whose gating checks the view's model may not
+carry, but that was not verified. The view of ``scan_out`` is pessimistic
+by up to 0.417 ns in the shift mode. Both are open, and the integration
+notes name them. The rest of this record gives the earlier run on a copy
+of the first layout of the guarded RTL.
+
 1 Views
 -------
 
