@@ -84,8 +84,10 @@ at idle, partial and full load from the layout's extraction and simulated
 activity), `make timing-agreement` (the flow's slack against a sign-off
 run's), `make datasheet-tables` (the pin, supply and scan chain tables of
 the integration notes),
+`make placement-picture` (the placement by unit of a final DEF),
+`make -j 2 mutant-proofs` (the equivalence proofs of the surviving mutants),
 `make equiv` and `make signoff` (the final layout, the views, the whole
-sign-off run and the own checks). There is one level, so the flat timing of a hierarchy does not
+sign-off run and the own checks; `SIGNOFF_FLAGS=--record` records it). There is one level, so the flat timing of a hierarchy does not
 apply.
 
 ## Contents
