@@ -32,9 +32,12 @@ shift output, ``scan_out[15]``   -0.417 ns    0.309 ns     slow
 
 The view asks 0.356 ns less setup at ``test_valid`` than sign-off gives
 the block at the slow corner, so a chip timed on the view alone could
-miss setup there. One candidate cause is that ``test_valid`` reaches the
-enables of clock gates, whose gating checks the view's model may not
-carry, but that was not verified. The view of ``scan_out`` is pessimistic
+miss setup there. Sign-off's worst endpoints of ``test_valid`` are the
+enables of four clock gates of the stream input
+(``u_stream_input.clockgate$_23/GATE`` at 1.598 ns of slack, against
+1.673 ns at the data register ``test_valid_q``), so the likely cause is
+that the view's model does not carry clock gating checks. The view's arcs
+were not read to confirm it. The view of ``scan_out`` is pessimistic
 by up to 0.417 ns in the shift mode. Both are open, and the integration
 notes name them. The rest of this record gives the earlier run on a copy
 of the first layout of the guarded RTL.
