@@ -16,6 +16,11 @@ CHIP_LAYER = "TopMetal2"
 # The views and sign-off extract with different rules and via resistances
 TIMING_TOLERANCE_NS = 0.05
 
+# An output's load axis starts at the wire inside the block between its
+# cell and its pin, which a timer at the chip does not add: the axis must
+# start near zero, or the chip reads the delay far below the table.
+LOAD_AXIS_START_PF = 0.010
+
 
 class Results:
     def __init__(self):
@@ -338,7 +343,7 @@ def arc_value(library, arcs, kinds, transition, load, pick):
 # Port timing of the sign-off run
 # ----------------------------------------------------------------------------
 def read_session(path):
-    session = {"slacks": {}, "input_delay": {}, "output_delay": {}, "driver": {}, "load": {}}
+    session = {"slacks": {}, "ends": {}, "input_delay": {}, "output_delay": {}, "driver": {}, "load": {}}
     for line in pathlib.Path(path).read_text().splitlines():
         row = line.split("\t")
         kind = row[0]
@@ -348,6 +353,7 @@ def read_session(path):
             session["reference"] = (row[2], float(row[3]))
         elif kind == "slack":
             side, at_port, slack, end, start = row[1], row[3] == "1", float(row[4]), row[5], row[6]
+            session["ends"][(side, end)] = start
             key = (side, "output", end) if at_port else (side, "input", start)
             if key in session["slacks"] and session["slacks"][key] <= slack:
                 continue
@@ -374,6 +380,34 @@ def read_session(path):
         if key not in session:
             raise ValueError(f"no {key} in {path}")
     return session
+
+
+# Worst setup path of each port in the session that wrote the view
+def read_ports(path):
+    ports = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        way, port, slack, arrival, other = line.split("\t")
+        ports[port] = {"way": way, "slack": float(slack), "arrival": float(arrival), "other": other}
+    if not ports:
+        raise ValueError(f"no port in {path}")
+    return ports
+
+
+def load_axis_start(library, arcs):
+    starts = []
+    for arc in arcs:
+        for table in arc["groups"]:
+            if table["type"] not in ("cell_rise", "cell_fall"):
+                continue
+            template = next(group for group in library["groups"]
+                            if group["type"] == "lu_table_template" and group["name"] == table["name"])
+            for number in ("1", "2"):
+                if template["attributes"].get(f"variable_{number}") == "total_output_net_capacitance":
+                    values = table["attributes"].get(f"index_{number}") or template["attributes"][f"index_{number}"]
+                    starts.append(numbers(values)[0][0])
+    return max(starts) if starts else None
 
 
 class Drivers:
@@ -415,6 +449,8 @@ def compare_session(results, view, mode, corner, timing_folder, drivers, shown):
     library = read_liberty(view)
     pins = liberty_pins(library)
     session = read_session(pathlib.Path(timing_folder) / "timing" / mode / corner / "sta.tsv")
+    stem = pathlib.Path(view).name[:-len(f"_{mode}_{corner}.lib")]
+    own = read_ports(pathlib.Path(view).parent / "work" / f"{stem}_{mode}_{corner}_ports.tsv")
 
     period = session["period"]
     early, late = session["derate-early"], session["derate-late"]
@@ -426,6 +462,8 @@ def compare_session(results, view, mode, corner, timing_folder, drivers, shown):
     # Setup and clock-to-output figures that sign-off's slack implies,
     # counted from the clk pin as in the view
     gaps = {}
+    masked = set()
+    axis_starts = []
     for (side, way, port), slack in session["slacks"].items():
         if side != "max" or port not in pins or port in ("clk", "rst_n"):
             continue
@@ -442,6 +480,17 @@ def compare_session(results, view, mode, corner, timing_folder, drivers, shown):
                               ("rise_constraint", "fall_constraint"), clock_slew, 0.0, max)
             implied = (period - session["uncertainty-setup"] - delay - late * reference
                        - late * port_delay + early * clock_delay - slack)
+            # Sign-off names one start for each endpoint. Where the worst
+            # endpoint of this input has another start there, the input's
+            # own path is not in sign-off's report, and the figure comes
+            # from the session that wrote the view.
+            if port not in own:
+                results.fail(f"{label} setup {port}", "no path in the view's session")
+                continue
+            other = session["ends"].get((side, own[port]["other"]))
+            if other is not None and other != port:
+                masked.add(port)
+                implied = period - session["uncertainty-setup"] - own[port]["slack"] - own[port]["arrival"]
         else:
             kind = "output"
             # The view gives its early delays in the arcs with an sdf_cond
@@ -450,6 +499,9 @@ def compare_session(results, view, mode, corner, timing_folder, drivers, shown):
                               session["load"].get(port, 0.0), max)
             implied = (period - session["uncertainty-setup"] + early * reference - delay - slack
                        - late * clock_delay)
+            start = load_axis_start(library, arcs)
+            if start is not None:
+                axis_starts.append((start, port))
         gaps.setdefault(kind, []).append((port, value, implied))
 
     # Sign-off derates every delay by 5% early and late, while the model's
@@ -471,11 +523,20 @@ def compare_session(results, view, mode, corner, timing_folder, drivers, shown):
             continue
         for port, value, implied in entries:
             if port in shown and mode == "func" and corner.startswith("slow"):
-                results.add(f"{label} {kind} {port} (ns)", f"{value:.3f}", f"{implied:.3f}",
+                source = " (session)" if port in masked else ""
+                results.add(f"{label} {kind} {port}{source} (ns)", f"{value:.3f}", f"{implied:.3f}",
                             abs(value - implied) <= bound(value))
         port, value, implied = max(entries, key=lambda entry: abs(entry[1] - entry[2]) - bound(entry[1]))
-        results.add(f"{label} {kind}, {len(entries)} ports", f"worst {port} {value - implied:+.3f} ns",
+        shared = sum(entry[0] in masked for entry in entries)
+        ports = f"{len(entries)} ports" + (f", {shared} from the session" if shared else "")
+        results.add(f"{label} {kind}, {ports}", f"worst {port} {value - implied:+.3f} ns",
                     f"within {bound(value):.3f} ns", abs(value - implied) <= bound(value))
+    if axis_starts:
+        start, port = max(axis_starts)
+        results.add(f"{label} output load axis, {len(axis_starts)} ports", f"starts at {start:.4f} pF ({port})",
+                    f"at most {LOAD_AXIS_START_PF} pF", start <= LOAD_AXIS_START_PF)
+    else:
+        results.fail(f"{label} output load axis", "no output table in the view")
 
 
 # ----------------------------------------------------------------------------

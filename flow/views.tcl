@@ -39,6 +39,41 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
+# Port timing of this session
+# ----------------------------------------------------------------------------
+# Worst setup path from each input and to each output, for the read-back of
+# the view: sign-off's report gives one start for each endpoint, so an
+# input whose worst endpoint has a worse start elsewhere is not in it.
+set ports [open $view_dir/work/${top}_${mode}_${corner}_ports.tsv w]
+puts $ports "# way\tport\tslack\tport arrival\tother end"
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay max]
+    } else {
+        set paths [find_timing_paths -to $port -path_delay max]
+    }
+    if {![llength $paths]} continue
+    # One path for each path group: the worst of them
+    set path [lindex $paths 0]
+    foreach other $paths {
+        if {[get_property $other slack] < [get_property $path slack]} {
+            set path $other
+        }
+    }
+    if {$direction eq "input"} {
+        set arrival [get_property [lindex [get_property $path points] 0] arrival]
+        set other [get_full_name [get_property $path endpoint]]
+    } else {
+        set arrival [get_property $path arrival]
+        set other [get_full_name [get_property $path startpoint]]
+    }
+    puts $ports [join [list $direction $name [get_property $path slack] $arrival $other] "\t"]
+}
+close $ports
+
+# ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $view_dir/${top}_${mode}_$corner.lib
