@@ -152,63 +152,12 @@ proc output_iterm {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Tie cells
+# Legal places first
 # ----------------------------------------------------------------------------
-# Synthesis ties each constant through one cell and a buffer tree that runs
-# across the block. Each group of neighbouring tied pins gets its own tie
-# cell instead, so that no tie net leaves its neighbourhood.
-set tie_pins [dict create sg13g2_tiehi {} sg13g2_tielo {}]
-set tie_buffers 0
-set ties {}
-foreach inst [$block getInsts] {
-    if {[dict exists $tie_pins [[$inst getMaster] getName]]} {
-        lappend ties $inst
-    }
-}
-foreach inst $ties {
-    set master [[$inst getMaster] getName]
-    set net [[output_iterm $inst] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    lassign [flatten_tree $net] pins buffers
-    set opposite [expr {$master eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-    foreach pin $pins {
-        dict lappend tie_pins [expr {[lindex $pin 3] ? $opposite : $master}] $pin
-    }
-    incr tie_buffers $buffers
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-}
-
-set tie_report [open $report_dir/tie_cells.txt w]
-puts $tie_report [format "%-14s %6s %6s %12s" cell pins cells "longest um"]
-set tie_count 0
-dict for {master pins} $tie_pins {
-    set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
-    set longest 0.0
-    set groups [split_by_place $pins $tie_fanout_max [expr {round($tie_span_max * $dbu)}]]
-    foreach group $groups {
-        lassign [centroid $group] x y
-        set tie [place_new $master "tie_cell_${tie_count}" $x $y]
-        join_band $tie $group
-        set net [odb::dbNet_create $block "tie_${tie_count}"]
-        [$tie findITerm $output] connect $net
-        set xs [lmap pin $group {lindex $pin 1}]
-        set ys [lmap pin $group {lindex $pin 2}]
-        lappend xs $x
-        lappend ys $y
-        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-        set longest [expr {max($longest, $span)}]
-        foreach pin $group {
-            [lindex $pin 0] connect $net
-        }
-        incr tie_count
-    }
-    puts $tie_report [format "%-14s %6d %6d %12.1f" $master [llength $pins] [llength $groups] $longest]
-}
-close $tie_report
-global_connect
-puts "tie cells: $tie_buffers buffers of the tie trees removed, $tie_count tie cells placed"
+# Tie and reset pins are grouped where their cells will stay. Global
+# placement leaves some registers over the SRAMs, and legalizing moves them
+# by up to 660 um, which took groups made before it across an SRAM.
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Reset tree
@@ -319,19 +268,20 @@ foreach entry $level_report {
 }
 
 # The reset pin reaches the synchronizer across the block through evenly
-# spaced repeaters on the straight way, so that its bound does not hang on
-# what repair builds.
+# spaced repeaters on the straight way, from the pin on, so that its bound
+# does not hang on what repair builds.
 set pin_net [[$block findBTerm rst_n] getNet]
 set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set repeaters [expr {int(ceil(double(abs($reset_x - $pin_x) + abs($reset_y - $pin_y))
-    / ($reset_repeater_gap * $dbu))) - 1}]
+set repeaters [expr {max(1, int(ceil(double(abs($reset_x - $pin_x) + abs($reset_y - $pin_y))
+    / ($reset_repeater_gap * $dbu))))}]
 set pin_loads [lmap iterm [$pin_net getITerms] {set iterm}]
 set driven $pin_net
 set repeater_nets {}
 for {set index 0} {$index < $repeaters} {incr index} {
-    set share [expr {double($index + 1) / ($repeaters + 1)}]
+    # The first repeater stands at the pin and serves as its port buffer
+    set share [expr {double($index) / $repeaters}]
     set repeater [place_new $reset_repeater "reset_pin_repeater_$index" \
         [expr {round($pin_x + $share * ($reset_x - $pin_x))}] [expr {round($pin_y + $share * ($reset_y - $pin_y))}]]
     [$repeater findITerm A] connect $driven
@@ -348,12 +298,85 @@ foreach net $repeater_nets {
     set_dont_touch [get_nets [$net getName]]
     assign_ndr -ndr reset_spacing -net [$net getName]
 }
-foreach inst [list $first_stage $second_stage $bypass] {
-    set_dont_touch [get_cells [$inst getName]]
-}
 global_connect
 detailed_placement
 puts "reset tree: $repeaters repeaters from the reset pin to the synchronizer"
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis ties each constant through one cell and a buffer tree that runs
+# across the block. Each group of neighbouring tied pins gets its own tie
+# cell instead, so that no tie net leaves its neighbourhood.
+set tie_pins [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+set tie_buffers 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {[dict exists $tie_pins [[$inst getMaster] getName]]} {
+        lappend ties $inst
+    }
+}
+foreach inst $ties {
+    set master [[$inst getMaster] getName]
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [flatten_tree $net] pins buffers
+    set opposite [expr {$master eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+    foreach pin $pins {
+        dict lappend tie_pins [expr {[lindex $pin 3] ? $opposite : $master}] $pin
+    }
+    incr tie_buffers $buffers
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+set tie_report [open $report_dir/tie_cells.txt w]
+puts $tie_report [format "%-14s %6s %6s %12s" cell pins cells "longest um"]
+set tie_count 0
+set tie_names {}
+dict for {master pins} $tie_pins {
+    set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set longest 0.0
+    set groups [split_by_place $pins $tie_fanout_max [expr {round($tie_span_max * $dbu)}]]
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set tie [place_new $master "tie_cell_${tie_count}" $x $y]
+        join_band $tie $group
+        set net [odb::dbNet_create $block "tie_${tie_count}"]
+        [$tie findITerm $output] connect $net
+        set xs [lmap pin $group {lindex $pin 1}]
+        set ys [lmap pin $group {lindex $pin 2}]
+        lappend xs $x
+        lappend ys $y
+        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set longest [expr {max($longest, $span)}]
+        foreach pin $group {
+            [lindex $pin 0] connect $net
+        }
+        lappend tie_names [$tie getName] [$net getName]
+        incr tie_count
+    }
+    puts $tie_report [format "%-14s %6d %6d %12.1f" $master [llength $pins] [llength $groups] $longest]
+}
+close $tie_report
+global_connect
+
+# Repair would otherwise take these nets as its own: it joined neighbouring
+# groups across the block, and gave each SRAM pin a tie of its own that
+# joined no capture band, so that legalizing put it beside another SRAM
+# (tie nets up to 1.3 mm). The groups meet the fanout limit by building.
+foreach {inst_name net_name} $tie_names {
+    set_dont_touch [get_cells $inst_name]
+    set_dont_touch [get_nets $net_name]
+}
+
+# The synchronizer, whose first stage takes a tied input, is kept from
+# repair from here on, like the rest of the reset tree
+foreach inst [list $first_stage $second_stage $bypass] {
+    set_dont_touch [get_cells [$inst getName]]
+}
+puts "tie cells: $tie_buffers buffers of the tie trees removed, $tie_count tie cells placed"
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -373,6 +396,35 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer -net [$net getName] \
         -buffer_name port_buffer -net_name port_net
 }
+
+# Each port's own cell stands at its pin and is kept from repair. A wire
+# inside the block between a pin and its cell enters the hand-off timing
+# view: an output's load axis then starts at that wire's capacitance. Left
+# to placement and repair, the scan outputs' buffers stood by the ends of
+# their chains, up to 1.1 mm from the pins, and some input buffers were
+# moved up to 220 um away.
+set core [$block getCoreArea]
+set port_cells 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] eq "clk"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        error "port buffers: [$bterm getName] has no single cell of its own"
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    set_dont_touch [get_cells [$inst getName]]
+    incr port_cells
+}
+detailed_placement
+puts "port buffers: $port_cells cells at their pins"
 
 # ----------------------------------------------------------------------------
 # Design rules

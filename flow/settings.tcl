@@ -119,8 +119,10 @@ set port_buffer         sg13g2_buf_2
 set sram_clock_advance  0.3
 
 # Local tie cells, and the planned reset tree from the leaves up
+# A tie net of up to eight pins within a half-perimeter of 60 um routes in
+# about 100 um or less.
 set tie_fanout_max      8
-set tie_span_max        100.0
+set tie_span_max        60.0
 set reset_leaf_fanout   8
 set reset_leaf_span_max 150.0
 set reset_branch_fanout 4
