@@ -444,61 +444,7 @@ repair_timing -setup -max_utilization [expr {100 * $utilization_max}]
 # are repaired once more
 repair_design -max_utilization [expr {100 * $utilization_max}]
 detailed_placement
-
-# ----------------------------------------------------------------------------
-# Tie groups after repair
-# ----------------------------------------------------------------------------
-# Legalizing around repair still moves a few registers away from the rest
-# of their tie group (build R11: two nets of 342 and 417 um). A group that
-# now spans more than half as much again as it was built to is split where
-# its pins stand, each part with a tie cell of its own.
-proc pins_span {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
-set regrouped 0
-set added_ties 0
-foreach {inst_name net_name} $tie_names {
-    set tie [$block findInst $inst_name]
-    set net [$block findNet $net_name]
-    set output [output_iterm $tie]
-    set items [list [list $output {*}[pin_location $output]]]
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $output} {
-            lappend items [list $iterm {*}[pin_location $iterm]]
-        }
-    }
-    if {[pins_span $items] <= 1.5 * $tie_span_max * $dbu} continue
-    incr regrouped
-    set master [[$tie getMaster] getName]
-    set groups [split_by_place [lrange $items 1 end] $tie_fanout_max [expr {round($tie_span_max * $dbu)}]]
-    unset_dont_touch [get_nets $net_name]
-    # The first part keeps the tie cell and its net
-    $tie setLocation {*}[centroid [lindex $groups 0]]
-    foreach group [lrange $groups 1 end] {
-        lassign [centroid $group] x y
-        set new_tie [place_new $master "tie_cell_${tie_count}" $x $y]
-        join_band $new_tie $group
-        set new_net [odb::dbNet_create $block "tie_${tie_count}"]
-        [output_iterm $new_tie] connect $new_net
-        foreach item $group {
-            [lindex $item 0] disconnect
-            [lindex $item 0] connect $new_net
-        }
-        set_dont_touch [get_cells [$new_tie getName]]
-        set_dont_touch [get_nets [$new_net getName]]
-        incr tie_count
-        incr added_ties
-    }
-    set_dont_touch [get_nets $net_name]
-}
-global_connect
-detailed_placement
 check_placement
-puts "tie cells: $regrouped groups split again after repair, $added_ties tie cells added"
 
 estimate_parasitics -placement
 write_figures
