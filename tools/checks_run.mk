@@ -36,6 +36,9 @@ endef
 # Netlists with the layout's delays: $(1) SDF, $(2) scope of the netlist
 sim_delay_options = -sdf max:$(2)=$(1)
 
+# Every timing check violation of a simulation, one a row: $(1) report
+sim_check_report = -tchk_report $(1)
+
 # Delay annotation and timing checks of a simulation as plain figures:
 # $(1) log, $(2) figures
 define sim_delay_figures
