@@ -68,7 +68,8 @@ $(POWER_DIR)/activity/%.nets.saif: $(POWER_DIR)/layout_netlist.v $(POWER_SIM_INP
     tb/d2d_tb.sv tests/cases/%/stimulus.hex
 	mkdir -p $(@D)
 	$(call run_simulation,d2d_tb,tb/d2d_tb.sv checks/power_clock_lead.sv $< $(CELL_MODELS) $(POWER_SRAM_MODELS) \
-	    +test=$* +period_ns=$(POWER_PERIOD),$(@D)/$*.log,$(POWER_SIM_OPTIONS) $(call sim_activity,$@,d2d_tb.dut.layout))
+	    +test=$* +period_ns=$(POWER_PERIOD),$(@D)/$*.log,$(POWER_SIM_OPTIONS) $(call sim_activity,$@,d2d_tb.dut.layout) \
+	    $(if $(POWER_SIM_INPUTS),$(call sim_check_report,$(@D)/$*.checks)))
 	@grep -q '^BENCH PASS' $(@D)/$*.log || (tail -n 5 $(@D)/$*.log; rm -f $@; echo "FAIL power: case $* fails on the netlist"; exit 1)
 	$(if $(POWER_SIM_INPUTS),$(call sim_delay_figures,$(@D)/$*.log,$(@D)/$*.delays))
 
