@@ -286,13 +286,52 @@ proc upsize_slow_drivers {} {
     return [dict size $resized]
 }
 
+# The SRAM abstract gives the gate area of some address pins on Metal3
+# only, while the pins lie on Metal2. The router's antenna check then counts
+# no Metal2 into their ratio and never repairs it, while sign-off counts the
+# gate on every layer (build R11: 346.76 against 200 on Metal2 at
+# reference_slot[0]'s A_ADDR[2]). Each such pin driven by logic gets a
+# diode in the channel beside it.
+proc add_sram_pin_diodes {} {
+    set row [[lindex [$::block getRows] 0] getSite]
+    set row_height [$row getHeight]
+    set added 0
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach pin $::antenna_diode_pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            # Tie nets stay as built
+            if {[$net isDoNotTouch]} continue
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+                set y [expr {[$box yMin] - 2 * $row_height}]
+            } else {
+                set y [expr {[$box yMax] + $row_height}]
+            }
+            set diode [odb::dbInst_create $::block [[ord::get_db] findMaster $::antenna_cell] \
+                "sram_pin_diode_$added"]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr added
+        }
+    }
+    return $added
+}
+
 reroute {
     set clock_splits [split_clock_fanout]
     set upsized [upsize_slow_drivers]
+    set pin_diodes [add_sram_pin_diodes]
     detailed_placement
 }
-puts [format "eco: %d clock nets split, %d slow drivers upsized, setup %.3f ns, hold %.3f ns" \
-    $clock_splits $upsized [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts [format "eco: %d clock nets split, %d slow drivers upsized, %d SRAM pin diodes, setup %.3f ns, hold %.3f ns" \
+    $clock_splits $upsized $pin_diodes [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 set antenna_nets [check_antennas -report_file $report_dir/eco.antenna.rpt]
 set violations [route_violations $report_dir/eco.drc.rpt]
@@ -303,6 +342,7 @@ write_figures [dict create \
     far_skew_buffers $far_skew_buffers \
     clock_splits     $clock_splits \
     upsized_drivers  $upsized \
+    sram_pin_diodes  $pin_diodes \
     setup_before_ns  [format %.3f $setup_before] \
     hold_before_ns   [format %.3f $hold_before] \
     route_violations $violations \

@@ -198,3 +198,8 @@ set skew_passes         2
 set skew_buffer_reach   150.0
 set clock_leaf_wire_max 400.0
 set clock_leaf_buffer   sg13g2_buf_8
+
+# SRAM pins whose gate area the kit's abstract gives on Metal3 alone, though
+# the pins lie on Metal2: the router's antenna check counts no Metal2 on
+# them, so each gets a diode beside it
+set antenna_diode_pins  {A_ADDR[2] A_ADDR[3]}
