@@ -317,6 +317,13 @@ proc add_sram_pin_diodes {} {
                 "sram_pin_diode_$added"]
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
+            # The capture band along the pin edge is an exclusive region:
+            # a diode outside its group is legalized beyond the band's end,
+            # up to 300 um away, where it joins the net on Metal4 only
+            set group [$::block findGroup "capture_[$inst getName]"]
+            if {$group ne "NULL"} {
+                $group addInst $diode
+            }
             [$diode findITerm A] connect $net
             incr added
         }
