@@ -324,44 +324,45 @@ as minimum, mean and maximum. Port registers capture the stream inputs and
 ========================== ====== ===================== ========= ===================== =========
 Clock pins                 Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ========================== ====== ===================== ========= ===================== =========
-SRAM clocks (``A_CLK``)    11     1.999, 2.064, 2.175   0.176     0.873, 0.901, 0.942   0.069
-Port registers             178    2.252, 2.311, 2.383   0.131     0.990, 1.020, 1.052   0.062
-Other registers            21,233 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
-SRAM read capture          528    2.248, 2.468, 2.833   0.585     0.986, 1.062, 1.191   0.205
-Delayed by the ECO         12     2.358, 2.414, 2.464   0.106     1.013, 1.043, 1.075   0.061
-Not delayed by the ECO     21,399 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
-All registers              21,411 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
+SRAM clocks (``A_CLK``)    11     1.783, 1.864, 1.914   0.131     0.778, 0.843, 0.885   0.106
+Port registers             178    2.084, 2.146, 2.253   0.169     0.947, 0.963, 1.006   0.059
+Other registers            21,233 1.989, 2.139, 3.216   1.228     0.866, 0.959, 1.380   0.514
+SRAM read capture          528    2.114, 2.373, 3.216   1.103     0.917, 1.048, 1.380   0.463
+Delayed by the ECO         100    2.149, 2.288, 2.599   0.449     0.935, 1.016, 1.133   0.198
+Not delayed by the ECO     21,311 1.989, 2.138, 3.216   1.228     0.866, 0.959, 1.380   0.514
+All registers              21,411 1.989, 2.139, 3.216   1.228     0.866, 0.959, 1.380   0.514
 ========================== ====== ===================== ========= ===================== =========
 
-The SRAM clock pins lead the mean register by 0.243 ns at the slow corner,
+The SRAM clock pins lead the mean register by 0.275 ns at the slow corner,
 against the designed advance of 0.3 ns (``sram_clock_advance`` in the
-layout settings), and the read capture registers by 0.404 ns, because
+layout settings), and the read capture registers by 0.509 ns, because
 those are clocked later than the mean. At the fast corner the lead is
-0.113 ns, because the SRAM taps are fitted at the slow corner and every
+0.116 ns, because the SRAM taps are fitted at the slow corner and every
 delay shrinks.
 
-The synchronized reset reaches the last of its 1,563 reset pins 4.687 ns
-after the clock edge at ``clk`` at the slow corner (2.106 ns at the fast
-corner). The second synchronizer stage is clocked at 2.300 ns, so 2.39 ns
+The synchronized reset reaches the last of its 1,563 reset pins 4.418 ns
+after the clock edge at ``clk`` at the slow corner (1.966 ns at the fast
+corner). The second synchronizer stage is clocked at 2.145 ns, so 2.27 ns
 pass from its clock pin to the last reset pin through the planned reset
 tree of five buffer levels. ``rst_n`` reaches its three loads (both
-synchronizer stages and the scan bypass multiplexer) by 3.804 ns (1.651 ns
-at the fast corner) through six repeaters. Its input delay counts from the
-mean clock arrival, so about 1.5 ns of this is wire and buffers from the
-pin, against the bound of 6 ns.
+synchronizer stages and the scan bypass multiplexer) by 3.539 ns (1.560 ns
+at the fast corner) through eight repeaters, the first at the pin. Its
+input delay counts from the mean clock arrival, so about 1.4 ns of this is
+wire and buffers from the pin, against the bound of 6 ns.
 
 Sign-off reports as clock skew the spread between the earliest and the
 latest register clock pin, each latency taken midway as above, at the mode
 and corner where it is largest. It leaves out the SRAM clock pins and the
 clock gates, so the designed SRAM advance is not part of it. On the
-release layout the registers spread by 0.658 ns in the views' parasitics,
-against 0.999 ns on the closing layout of commit ``485c590``. The latest
-pins are read capture registers of the test SRAMs (up to 2.833 ns), whose
-gated branch runs from the tree across the channel. The ECO delays the
-clock of 12 registers through one buffer each to give their logic more
-time (154 on the closing layout). Without the read capture registers the
-spread is 0.402 ns. The port registers lie within 0.131 ns of each other
-at the slow corner.
+release layout the registers spread by 1.228 ns in the views' parasitics,
+against 0.658 ns on the layout of commit ``2db8a73`` and 0.999 ns on the
+closing layout of commit ``485c590``. The latest pins are read capture
+registers of ``reference_slot[5]`` (up to 3.216 ns), whose gated branch
+below the read gate was built as four levels of small inverters. The ECO
+delays the clock of 100 registers through one buffer each to give their
+logic more time (12 on ``2db8a73``, 154 on the closing layout). Without
+the read capture registers the spread is 0.731 ns. The port registers lie
+within 0.169 ns of each other at the slow corner.
 
 Clock gating is in two levels. Unit gates cut the clock of a unit or of a
 correlator segment bank that has no work. Below them, every pipeline and state
@@ -372,7 +373,7 @@ as its test enable. At least 95% of flip-flops sit behind a gate.
 Scan is full scan in 16 chains, stitched after placement by location.
 ``scan_out`` is tied low in the RTL. In the layout each chain reaches its
 pin through an AND gate with ``scan_mode``, placed beside the chain's last
-flip-flop, so the pin stays low in functional operation as in the RTL and
+flip-flop, and a buffer at the pin, so the pin stays low in functional operation as in the RTL and
 the functional net of that flip-flop carries one gate input more. The
 chains end on registers without reset. The gate was chosen over ending each
 chain on a reset register because it keeps the pin's value independent of

@@ -33,6 +33,11 @@ R6    R4 with register padding and the stamp fix       +0.052   -0.025   -1.746 
 R7    R6 without B                                     +0.268   -0.009   -0.385   -0.542   n/r      53
 R8    R7 without C (release scripts)                   +0.151   -0.052   +0.176   +0.018   +0.029   58
 R9    R8 with repair's tie cells joined to bands       +0.103   -0.367   +0.072   -0.276   +0.074   36
+R10   R8 with ties kept from repair (60 um groups)     +0.218   -0.182   -0.108   -0.432   -0.018   25
+      and port cells at their pins
+R11   R10 with ties and reset leaves grouped after a   +0.109   -0.104   -0.008   -0.202   +0.112   62
+      first legalizing (release scripts)
+R12   R11 with groups split again after repair         +0.109   -0.200   -0.054   -0.320   +0.049   27
 ===== ================================================ ======== ======== ======== ======== ======== ========
 
 A is the test stack 130 um from the east edge (was 90 um), B a placement
@@ -81,36 +86,80 @@ ns on R6, against 2.20 ns at the registers they feed, and the path from
 detailed routing. C was dropped. The clock figures of the layout (``make
 clock-figures``, slow corner) are compared in the following table.
 
-========================================== ===================== ==================
-Figure (slow corner)                       Closing (``485c590``) R8 (``6ea7cff``)
-========================================== ===================== ==================
-All registers, earliest to latest          2.255 to 3.254 ns     2.175 to 2.833 ns
-Registers without ECO skew buffers         0.999 ns              0.658 ns
-Registers with ECO skew buffers            154, 2.404 to 2.887   12, 2.358 to 2.464
-Read capture registers                     2.292 to 3.254 ns     2.248 to 2.833 ns
-Registers besides the read captures        0.689 ns              0.402 ns
-SRAM clocks, mean                          2.232 ns              2.064 ns
-SRAM lead on the mean register (0.3 set)   0.192 ns              0.243 ns
-========================================== ===================== ==================
+========================================== ===================== ================== ==================
+Figure (slow corner)                       Closing (``485c590``) R8 (``6ea7cff``) R13 (release 1.0)
+========================================== ===================== ================== ==================
+All registers, earliest to latest          2.255 to 3.254 ns     2.175 to 2.833 ns  1.989 to 3.216 ns
+Registers without ECO skew buffers         0.999 ns              0.658 ns           1.228 ns
+Registers with ECO skew buffers            154, 2.404 to 2.887   12, 2.358 to 2.464 100, 2.149 to 2.599
+Read capture registers                     2.292 to 3.254 ns     2.248 to 2.833 ns  2.114 to 3.216 ns
+Registers besides the read captures        0.689 ns              0.402 ns           0.731 ns
+SRAM clocks, mean                          2.232 ns              2.064 ns           1.864 ns
+SRAM lead on the mean register (0.3 set)   0.192 ns              0.243 ns           0.275 ns
+========================================== ===================== ================== ==================
 
 The spread with the designed SRAM lead counted in (SRAM clocks taken 0.3
-ns later) is the same as without it on both layouts, because the SRAM
-clocks then lie inside the registers' range.
+ns later) is the same as without it on the first two layouts, because the
+SRAM clocks then lie inside the registers' range; on R13 likewise (SRAM
+clocks 2.083 to 2.214 ns with the lead, registers from 1.989 ns).
 
-4 Tie cells
------------
+R13 (section 7) lost most of R8's gain. Its latest register,
+``reference_slot[5]``'s read capture ``read_data[23]``, is clocked at
+3.216 ns: its read gate's output is at 1.583 ns, and the tree builder
+built the gated branch below it as four levels of small inverters
+(``sg13g2_inv_2`` to ``inv_8``) over 0.11 to 0.26 pF each, 0.24 to 0.42
+ns a level. The ECO delayed 100 registers against R8's 12. The cause of
+the different branch from R8's (the changed detailed placement stage of
+section 4 moves the capture registers before the tree is built) was not
+traced further, and the spread is open.
 
-The flow's own tie cells now join the capture band of their pins, so
-legalizing keeps them there. Their groups span 100 um at most before
-legalizing. The final layout has 4,349 tie nets of fanout 8 or less, but
-1,582 of them are longer than 100 um and the longest is 1,295 um. These
-are the 1,507 single-pin tie cells that the repair splits off for SRAM
-pins (named after the SRAM), which it then places beside the wrong SRAM or
-below the next one (``test_slot[2]`` pins tied from y = 835 um, 250 um
-below its pin edge). Joining such cells to the band of their pins after
-each repair (R9) did not keep them there: the longest was still 1,122 um.
-The cause in the repair's own tie placement is not found, and the item is
-open.
+4 Tie cells and port cells
+--------------------------
+
+The closing layout's ties came from the flow's own groups, each joined to
+the capture band of its pins, but the router's design repair took the tie
+nets as its own: it split the SRAM groups into 1,507 single-pin ties,
+which joined no capture band and were legalized beside other SRAMs, and
+it merged flop ties across the block. Build R8 had 4,349 tie nets, 1,582
+of them longer than 100 um, the longest 1,295 um. Joining repair's ties to
+bands after each repair (R9) left 1,122 um.
+
+From R10 the flow's tie cells and nets are kept from repair
+(``dont_touch``), and a group spans 60 um at most. R10 then showed the
+second cause: the groups were made before the detailed placement stage's
+first legalizing, which moves registers that global placement left over
+the SRAMs by up to 657 um (R10's first legalizing: 997,663 um of total
+displacement, HPWL +7%), and before the reset tree, which moves the
+synchronizer whose first stage takes a tied input (R10: one tie net of
+2,887 um to it). From R11 the stage legalizes first, builds the reset tree
+and then the ties. R12 also split, at the end of the stage, any group that
+repair's legalizing had stretched; it split one, but a tie cell of
+another was then legalized 900 um from its registers, and the flow's
+setup fell, so R12 was taken back.
+
+========== ========== ============= ============== =======================
+Build      Tie nets   Over 100 um   Longest (um)   Longest net's cause
+========== ========== ============= ============== =======================
+R8         4,349      1,582         1,295          repair's SRAM ties
+R10        3,895      145           2,887          synchronizer moved
+R11        3,760      69            417            two registers moved
+R12        3,762      64            976            tie cell legalized away
+========== ========== ============= ============== =======================
+
+Lengths are routed wire, from the final DEF. In R11 the 69 nets over
+100 um are flop ties of up to eight pins, of which four exceed 150 um:
+two (342 and 417 um) hold one register each that legalizing around repair
+took 260 to 290 um from its group, the other two are under 190 um. No tie
+net to an SRAM pin exceeds 100 um. The item's aim of about 100 um is met
+by 3,691 of 3,760 nets and not by the longest; it stays open with these
+figures.
+
+The same builds put each port's own cell at its pin and keep it from
+repair. In R8 the scan outputs' buffers stood by the ends of their chains,
+up to 1,106 um from their pins (``scan_out[15]``: 0.20 pF of wire between
+buffer and pin), and repair had moved three input buffers 109 to 221 um
+inward. In R11 every port's cell is within 34 um of its pin; the reset
+pin's first repeater now stands at the pin.
 
 5 Rebuild
 ---------
@@ -137,3 +186,22 @@ differed, and the stamp fix.
 A run of the slack, electrical and clocks checks on R8 read setup +0.121
 ns and hold +0.040 ns, with all 40 slack items, 19 electrical items and 10
 clock items passing. The whole runs are recorded in "Release 1.0".
+
+
+7 Sign-off of R11, and R13
+--------------------------
+
+A whole sign-off run (``make signoff SIGNOFF_FLAGS=--record``) of R11 in
+a clean clone of ``8a71da0`` (final DEF equal to the working build's, MD5
+``5556ed60``) passed every check that it reached in 934 s, slack among
+them (setup +0.058 ns, func slow; hold +0.052 ns, fast), but failed
+``antenna`` on one net: 346.76 against 200 on Metal2 at
+``reference_slot[0]``'s ``A_ADDR[2]``. The flow's own antenna check had
+found no net. The kit's SRAM abstract gives the gate area of ``A_ADDR[2]``
+and ``A_ADDR[3]`` on Metal3 alone (the other 214 gate areas on Metal2,
+the pins' layer), so the router takes no Metal2 into these pins' ratios
+and never repairs them, while sign-off counts the gate on every layer.
+The run was stopped there. R13 is R11 with a diode beside each of the 22
+such pins that logic drives, placed in the ECO's last reroute: ECO setup
++0.103 ns, hold +0.047 ns, no router violation, and no change before the
+ECO. R13 is the release layout ("Release 1.0").
