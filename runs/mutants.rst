@@ -297,6 +297,7 @@ Run       Commit    Patience All caught Control      Mutants   Total
 3         6844e2e   30       25 of 30   17 of 20     620 s     10 min 21 s
 4         89f2480   3        24 of 30   17 of 20     665 s     11 min 6 s
 5         89f2480   10       24 of 30   17 of 20     667 s     11 min 9 s
+6         7d4fa13   3        25 of 30   17 of 20     631 s     not timed
 ========= ========= ======== ========== ============ ========= ===========
 
 Runs 0 to 3 proved the same four mutants equivalent and replaced them (23
@@ -306,6 +307,13 @@ control logic. Runs 4 and 5 gave the draw and verdicts of section 1. The
 thresholder files of the working copy were edited while run 5 ran, and
 its report hashes the edited files, so run 5 stands only for the command
 lines of its proofs.
+
+Run 6 tried the ``tool:`` row again with 1.6d (``--only mutants -j 4
+--out build/signoff/mutants_retry``) on the RTL of ``8d11a72``, unchanged
+since. It caught 25 of 30 over all modules and 17 of 20 in control logic,
+proved two others equivalent, and left the survivors 0, 6, 7, 9 and 13
+(and 93, 102 and 107 in control logic), as the release run did, so the
+row stays.
 
 7 Patience
 ----------

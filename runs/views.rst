@@ -13,34 +13,55 @@ committed). They were read back against that layout with the new
 with ``make clock-figures``. The Liberty views now exist for the shift mode
 beside the functional one at every corner.
 
-On the layout of release 1.0 (commit ``2db8a73``), ``make check-views``
-in the clean clone of that commit failed 6 of its 35 items. The abstract
-(size, pins, layers, edges, obstructions, supplies) agreed in every item.
-The port timing of the Liberty views agreed at the data and defect ports,
-but not at two groups, given in the following table as the view's figure
-less the one that sign-off's slack implies.
+On the layout of release 1.0 (build R13, commit ``42cc755``, final DEF
+``d00a34f1``), the readback passed all 41 of its items, with the port
+timing of the release's whole sign-off run (``checks/views_check.py`` with
+``--timing build/signoff/d2d`` in the clean clone, the command of ``make
+check-views`` with ``VIEW_TIMING=build/signoff/d2d``). The worst port
+timing differences, view less sign-off or session, are given in the
+following table for the slow, typical and fast corner.
 
-================================ ============ ============ =============
-Item                             Difference   Bound        Corners
-================================ ============ ============ =============
-func setup, ``test_valid``       +0.356 ns    0.183 ns     slow
-                                 +0.213 ns    0.140 ns     typical
-                                 +0.135 ns    0.115 ns     fast
-shift output, ``scan_out[15]``   -0.417 ns    0.309 ns     slow
-                                 -0.251 ns    0.215 ns     typical
-================================ ============ ============ =============
+===================================== ========================== =========================
+Item                                  Worst difference           Bound
+===================================== ========================== =========================
+func setup, 106 inputs                -0.043 / -0.025 / -0.009   0.160 / 0.128 / 0.104 ns
+func output, 65 outputs               +0.092 / +0.059 / +0.041   0.289 / 0.204 / 0.156 ns
+shift setup, 16 scan inputs           -0.055 / -0.032 / -0.018   0.193 / 0.147 / 0.121 ns
+shift output, 16 scan outputs         +0.083 / +0.053 / +0.037   0.297 / 0.209 / 0.159 ns
+output load axis start, func          0.0033 / 0.0029 / 0.0026   0.010 pF
+output load axis start, shift         0.0022 / 0.0020 / 0.0017   0.010 pF
+===================================== ========================== =========================
 
-The view asks 0.356 ns less setup at ``test_valid`` than sign-off gives
-the block at the slow corner, so a chip timed on the view alone could
-miss setup there. Sign-off's worst endpoints of ``test_valid`` are the
-enables of four clock gates of the stream input
-(``u_stream_input.clockgate$_23/GATE`` at 1.598 ns of slack, against
-1.673 ns at the data register ``test_valid_q``), so the likely cause is
-that the view's model does not carry clock gating checks. The view's arcs
-were not read to confirm it. The view of ``scan_out`` is pessimistic
-by up to 0.417 ns in the shift mode. Both are open, and the integration
-notes name them. The rest of this record gives the earlier run on a copy
-of the first layout of the guarded RTL.
+On the first candidate layout (commit ``2db8a73``) the same check had
+failed 6 of 35 items, and both causes are now found.
+
+- ``test_valid``, setup: sign-off's report names one start for each
+  endpoint. The worst endpoint of ``test_valid``,
+  ``u_stream_input.clockgate$_30/GATE``, has ``ref_valid`` as its worst
+  start there, so ``test_valid``'s own worst path was not in the report,
+  and the check compared the view with a path 0.41 ns better. The view was
+  right (0.055 ns from its session). Each view's session now writes the
+  worst setup path of every port (``work/d2d_MODE_CORNER_ports.tsv``), and
+  an input whose worst endpoint has another start in sign-off's report is
+  held to that session instead: one input at the slow and typical corners
+  of the release.
+- ``scan_out``, shift: the scan outputs' buffers stood by the ends of their
+  chains, up to 1,106 um from their pins, so 0.20 pF of wire lay between
+  buffer and pin. The timing model puts that wire into the start of the
+  output's load axis (0.2011 pF at ``scan_out[15]``), and a chip-level
+  timer, which adds only the load outside, extrapolates below the table:
+  the view gave 2.885 ns where the block has about 3.47 ns (0.42 ns
+  optimistic at the slow corner, not pessimistic as first written). The
+  layout now puts each port's cell at its pin (run record "Setup closure
+  at the causes", section 4), and a new item per view requires each
+  output's load axis to start at 0.010 pF or less. On the views of
+  ``2db8a73`` rebuilt with the new session output the check failed that
+  item at every shift corner (0.158 to 0.201 pF) and the shift output item
+  at the slow and typical corners, and passed ``test_valid`` (5 of 41
+  items failed), which is the new item seen to fail on a bad input.
+
+The rest of this record gives the earlier run on a copy of the first layout
+of the guarded RTL.
 
 1 Views
 -------
