@@ -9,30 +9,53 @@ The power of the d2d macro was measured on the routed final layout at the
 typical corner (1.20 V, 25 C), with the parasitics of the layout's
 extraction and the switching activity of gate-level simulations that carry
 the layout's delays. On the release layout standard-cell power at idle is
-3.4% and at partial load 36.5% of full load (276.24 mW), within the limits
+3.0% and at partial load 36.0% of full load (278.15 mW), within the limits
 of 15% and 55%, and 99.78% of the flip-flops sit behind a clock gate,
 against a target of 95%.
 
-On the layout of release 1.0 (commit ``2db8a73``, final DEF
-``89cc4c4e``), ``make power`` in the clean clone of that commit gave the
-figures of the following table, with 100% of the 560,009 pins annotated in
-each case and 21,364 of 21,411 flip-flops (99.78%) behind a clock gate. The
-rest of this record gives the earlier run on the first layout of the
-guarded RTL, whose method the release run repeats.
+On the layout of release 1.0 (build R13, commit ``42cc755``, final DEF
+MD5 ``d00a34f1``), ``make power`` in a clean clone of that commit gave the
+figures of the following table, with 100% of the 556,238 pins annotated in
+each case and 21,364 of 21,411 flip-flops (99.78%) behind a clock gate. It
+took 39 minutes on 4 threads, while the first whole sign-off run of the
+same clone shared the machine. The rest of this record gives the earlier
+run on the first layout of the guarded RTL, whose method the release run
+repeats.
 
 ========= ========== ======== ============== ========== ======= ========= ===========
 Load      Case       Cycles   Cells (mW)     Share      Limit   SRAMs     Block (mW)
                                                                 (mW)
 ========= ========== ======== ============== ========== ======= ========= ===========
-Idle      idle       4,221    9.52           3.4%       15%     0.002     9.53
-Partial   partial    17,397   100.77         36.5%      55%     5.36      106.13
-Full      workload   17,399   276.24         100%                51.82     328.03
+Idle      idle       4,221    8.24           3.0%       15%     0.002     8.24
+Partial   partial    17,397   100.18         36.0%      55%     5.42      105.59
+Full      workload   17,399   278.15         100%                51.85     329.97
 ========= ========== ======== ============== ========== ======= ========= ===========
 
-The full load simulation of the release layout reported 23,190 timing
-check violations of the cell models on 5 instances (idle and partial
-reported none), and the testbench passed. Their cause was not looked into, so the full load
-figure carries that caveat. The release run took 64 minutes on 4 threads.
+The first release candidate (commit ``2db8a73``, DEF ``89cc4c4e``) had
+given 9.52 mW (3.4%), 100.77 mW (36.5%) and 276.24 mW. On R13 the clock
+network takes 7.87 mW at idle, 5.82 mW of it in the clock tree's buffers,
+against 9.0 and 6.9 mW on the first layout below.
+
+The full load simulation of R13 reported 32,958 timing check violations,
+all ``$hold`` checks of five SRAMs (reference slots 4, 5 and 6, 12,102,
+12,175 and 6,638; test slots 0 and 1, 1,039 and 1,004), and none at idle
+and partial load. The testbench passed. Each is a change of an SRAM input
+0.761 to 0.996 ns after the SRAM's clock edge, judged against the SRAM
+model's fixed placeholder limit of 1.0 ns: the SDF that the power run
+writes holds no timing check for the SRAM cells (the 23,882 ``TIMINGCHECK``
+entries are all the standard cells'), so the model keeps its own limit. To
+judge them against the kit's Liberty, ``checks/sram_hold.tcl`` read the
+views of the same layout at the typical corner (netlist, typical SPEF,
+functional constraints, propagated clocks, no derating) and reported the
+worst hold slack at each SRAM's address, data, bit mask and control inputs:
++0.095 ns at reference slot 5 (``A_DIN[3]``), +0.099 ns at slot 4 and
++0.112 ns at slot 6, +0.27 to +0.44 ns at the other eight. The three
+SRAMs with the least slack are the three with the most reports, but none
+misses the Liberty's hold, and sign-off's own hold check at the typical
+corner, with its derates, passed with a worst slack of +0.103 ns over all
+endpoints, these inputs among them. The violations are therefore
+an artefact of the SRAM model's limit, not of the layout. The list of each
+violation with its times is ``build/power/activity/workload.checks``.
 
 1 Results
 ---------
@@ -273,15 +296,11 @@ cycles of which 16,384 carry pixels. The SDF holds the late delays of the
 typical corner, and pulses shorter than a cell's delay are filtered by the
 path delays of the cell models. The 81 output ports' wires keep zero delay.
 
-The simulator counted 20,887 timing check violations at full load, on
-four SRAMs (reference slots 4 to 6 and test slot 3), and none at idle and
-partial load. A repeat of the full-load run that stopped after 500 of them
-listed only hold checks with the SRAM model's placeholder limit of 1.0 ns.
-The SDF could not replace that limit, because the kit's SRAM model
-conditions these checks differently from the Liberty. The signals changed
-0.87 to 0.99 ns after the SRAM clock, later than any of the Liberty's hold
-times at this corner (at most 0.67 ns). The checks only report, and the
-testbench passed.
+On the first layout the simulator counted 20,887 timing check violations
+at full load, on four SRAMs (reference slots 4 to 6 and test slot 3), and
+none at idle and partial load, with the same cause as on R13 above: the
+SRAM model's placeholder hold limit of 1.0 ns, which the SDF does not
+replace. The checks only report, and the testbench passed.
 
 Power at the slow and fast corners, IR drop and the supply grid's own loss
 are not part of these reports.
