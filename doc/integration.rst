@@ -60,19 +60,19 @@ SRAMs (block specification, section 10.3).
 
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per net. The figures in the following table are taken from the sign-off
-run of release 1.0 on the layout of commit ``2db8a73`` (run record
+run of release 1.0 on the layout of commit ``42cc755`` (run record
 "Release 1.0", section 2).
 
 =============================== ==================== ===============================
 Item                            Limit                Measured, release 1.0
 =============================== ==================== ===============================
-Static IR drop, each supply     3% (36 mV)           0.32% (3.8 mV)
-Power, typical corner           none                 276.1 mW, 52.0 mW in the SRAMs
+Static IR drop, each supply     3% (36 mV)           0.36% (4.3 mV)
+Power, typical corner           none                 277.0 mW, 52.0 mW in the SRAMs
 =============================== ==================== ===============================
 
 Sign-off limits a chip's drop to 5% of the supply by default. Within that
 limit the chip's grid from its pads to the block's straps has 2% by the
-block's allotment, or up to 4.72% against the measured drop, because the
+block's allotment, or up to 4.64% against the measured drop, because the
 two drops add.
 
 4 Clock
@@ -101,17 +101,18 @@ them by group with their causes.
 ======================== ====== ===================== ========= ===================== =========
 Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ======================== ====== ===================== ========= ===================== =========
-All registers            21,411 2.175, 2.307, 2.833   0.658     0.925, 1.014, 1.191   0.266
-Port registers           178    2.252, 2.311, 2.383   0.131     0.990, 1.020, 1.052   0.062
-SRAM clocks              11     1.999, 2.064, 2.175   0.176     0.873, 0.901, 0.942   0.069
+All registers            21,411 1.989, 2.139, 3.216   1.228     0.866, 0.959, 1.380   0.514
+Port registers           178    2.084, 2.146, 2.253   0.169     0.947, 0.963, 1.006   0.059
+SRAM clocks              11     1.783, 1.864, 1.914   0.131     0.778, 0.843, 0.885   0.106
 ======================== ====== ===================== ========= ===================== =========
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore treat the block's
-mean insertion delay (2.424 ns slow, 1.077 ns fast) as the latency of
-``clk``, as the Liberty views do. Sign-off found the port registers within
-0.129 ns of each other. The SRAM clocks are fed about 0.3 ns ahead of the
-registers on purpose, and sign-off's clock skew leaves them out.
+mean insertion delay (2.130 ns slow, 0.956 ns fast, from the release's
+sign-off run) as the latency of ``clk``, as the Liberty views do. Sign-off
+found the port registers within 0.110 ns of each other at the slow corner.
+The SRAM clocks are fed about 0.28 ns ahead of the registers on purpose,
+and sign-off's clock skew leaves them out.
 
 5 Timing at the boundary
 ========================
@@ -254,8 +255,9 @@ to 4.
 11 Open items
 =============
 
-The items that are open on the layout of release 1.0 (run record
-"Release 1.0") are given in the following table with their figures.
+The items that are open on the layout of release 1.0 (commit ``42cc755``,
+run record "Release 1.0") are given in the following table with their
+figures.
 
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
@@ -265,16 +267,22 @@ Mutation check      25 of 30 mutants caught, 26 needed; of the   one more mutant
                     output, two are traced by hand, and one
                     acts only on inputs that the block's own
                     stream input never gives
-View of             the functional Liberty view asks up to       a view whose setup arc at ``test_valid``
-``test_valid``      0.356 ns less setup than the block needs     agrees with the block's timing; until
-                    (slow corner)                                then, give the chip 0.36 ns more margin
-                                                                 at this port
-View of             the shift Liberty view gives up to 0.417 ns  a view within the tolerance
-``scan_out``        more clock-to-output than the block has
-Tie nets            1,582 of 4,349 tie nets longer than 100 um,  tie cells of the SRAM pins kept at the
-                    the longest 1,295 um, all to SRAM pins       SRAMs' pin edges
-Extra DRC rules     not run                                      a run of the kit's extra rules
+Register clock      1.228 ns between the earliest and latest     a read capture branch of
+spread              register clock pin at the slow corner        ``reference_slot[5]`` built as a buffered
+                    (0.731 ns without the read capture           leaf, not four levels of small inverters
+                    registers); setup is met with it
+Tie nets            69 of 3,760 tie nets longer than 100 um,     legalizing that keeps the grouped
+                    the longest 417 um                           registers beside their tie cells
+Extra DRC rules     EXTRA_DRC_ROW
+Release run         RELEASE_ROW
 =================== ============================================ ==========================================
+
+A gate-level simulation of the block with the SDF of the layout reports
+hold violations at the SRAMs' inputs: the kit's SRAM model keeps a fixed
+hold limit of 1.0 ns, which the SDF does not replace. Against the kit's
+Liberty every SRAM input meets hold with at least 0.095 ns to spare at the
+typical corner (run record "Power at idle, partial and full load"). An
+integrator's simulation will show the same reports.
 
 The pin, supply and scan chain tables and the clock figures come from the
 release layout. The tables are regenerated from a layout with ``make

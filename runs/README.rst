@@ -74,7 +74,13 @@ Release scripts, R8   global route     0.176      0.00       0.100      58      
 Release scripts, R8   ECO              0.029      0.00       0.042      58            0     2,702,870     ``closure_causes.rst``
 Sign-off, R8          final            0.121      0.00       0.040      58            0     2,702,870     ``closure_causes.rst``
 Ties to bands, R9     ECO              0.074      0.00       0.061      36            0     2,695,338     ``closure_causes.rst``
-Sign-off, release 1.0 final            0.121      0.00       0.040      58            0     2,702,870     ``release_1.0.rst``
+Sign-off, ``2db8a73`` final            0.121      0.00       0.040      58            0     2,702,870     ``release_1.0.rst``
+Ties kept, R10        ECO              -0.018     -0.03      0.024      25            0     2,697,015     ``closure_causes.rst``
+Ties grouped late R11 ECO              0.112      0.00       0.049      62            0     2,689,004     ``closure_causes.rst``
+Sign-off, R11         final            0.058      0.00       0.052      62            0     2,689,004     ``closure_causes.rst``
+Ties split again, R12 ECO              0.049      0.00       0.045      27            0     2,690,345     ``closure_causes.rst``
+Pin diodes, R13       ECO              0.103      0.00       0.047      62            0     2,689,124     ``release_1.0.rst``
+Sign-off, ``42cc755`` final            0.058      0.00       0.052      62            0     2,689,124     ``release_1.0.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to

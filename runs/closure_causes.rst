@@ -152,7 +152,11 @@ two (342 and 417 um) hold one register each that legalizing around repair
 took 260 to 290 um from its group, the other two are under 190 um. No tie
 net to an SRAM pin exceeds 100 um. The item's aim of about 100 um is met
 by 3,691 of 3,760 nets and not by the longest; it stays open with these
-figures.
+figures. The release layout R13, whose ECO only adds 22 diodes, has the
+same figures (3,760 tie nets, 69 over 100 um, four over 150 um, the
+longest 417 and 342 um), read from the final DEF of the clean rebuild by
+``checks/tie_lengths.py``, which stops with a failure on a DEF cut short
+before its nets.
 
 The same builds put each port's own cell at its pin and keep it from
 repair. In R8 the scan outputs' buffers stood by the ends of their chains,
