@@ -460,7 +460,7 @@ mm2`` and, at 2:1, 3,058.8 um by 1,529.4 um. Rounded up to whole sites
 (0.48 um) and rows (3.78 um), the core is 3,059.04 um by 1,530.90 um. The
 margin to the die edge is 12.00 um east and west and 15.12 um north and
 south (whole sites and rows above 12 um), so the die is 3,083.04 um by
-1,561.14 um, or 4,813,117 um2 against the limit of 4,814,000 um2. The
+1,561.14 um, or 4,813,057 um2 against the limit of 4,814,000 um2. The
 floorplan script states these figures, and the floorplan check holds the
 layout to them, so a later netlist keeps the outline. The SRAM stacks use 100 um pin channels in place of the
 80 um first planned, because the trial global route overflowed less with

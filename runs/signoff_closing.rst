@@ -52,7 +52,7 @@ electrical    pass     19 of 19
 sdc           pass     20 of 20
 constrained   pass     19 of 19
 exceptions    pass     3 of 3
-goals         pass     640 Mpixel/s, die area 4,813,117 um2 against 4,814,000
+goals         pass     640 Mpixel/s, die area 4,813,057 um2 against 4,814,000
 record        fail     four new figures not yet recorded, wire length 3.8% below the record
 ============= ======== ==============================================================
 
