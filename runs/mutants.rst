@@ -298,6 +298,8 @@ Run       Commit    Patience All caught Control      Mutants   Total
 4         89f2480   3        24 of 30   17 of 20     665 s     11 min 6 s
 5         89f2480   10       24 of 30   17 of 20     667 s     11 min 9 s
 6         7d4fa13   3        25 of 30   17 of 20     631 s     not timed
+7         42cc755   3        25 of 30   17 of 20     not timed 49 min
+8         42cc755   3        26 of 30   17 of 20     not timed 48 min
 ========= ========= ======== ========== ============ ========= ===========
 
 Runs 0 to 3 proved the same four mutants equivalent and replaced them (23
@@ -315,6 +317,21 @@ proved two others equivalent, and left the survivors 0, 6, 7, 9 and 13
 (and 93, 102 and 107 in control logic), as the release run did, so the
 row stays.
 
+Runs 7 and 8 are the mutation checks inside the whole sign-off runs of the
+release layout in its clean clone (run record "Release 1.0"): run 7 the
+recording run, run 8 the release run (``--release``) right after it, on
+the same files; their total is that of the whole run. Run 7 left the five
+survivors of run 6 (25 of 30, open under the row). In run 8 the check's own
+proof that mutant 0 changes only what its rules set aside (``spread0``,
+under ``prlimit --cpu=26``) ended with "Property proved" in 18.6 s, so
+mutant 0 was set aside without a survivor's count and replaced by mutant
+32 (bit 2 of the constant in ``above == 3'd6`` of ``line_buffers``), which
+the case ``edges`` caught: 26 of 30, and the check passed. In run 7 the same
+proof was cut off by its CPU limit before it ended. Mutant 0 is the one
+that the project's own proof shows to change no output (section 3). The
+check's result thus turns on whether one proof ends within 26 s of CPU, so
+the ``tool:`` row stays, and its reason says so.
+
 7 Patience
 ----------
 
@@ -331,17 +348,12 @@ kept.
 8 Open
 ------
 
-The mutation check stays open at 24 of 30 on ``89f2480``. With
-``band_limits`` the bench should catch mutant 27, which gives 25, but no
-sign-off run has confirmed that yet. Mutants 0 and 7 are proved to change
-no output and would be replaced if the check's own proof could end on them,
-so the 26th catch still waits on that proof. Mutants 6 and 9 rest on their
-hand traces, since their proofs ended undecided, and mutant 13 changes the
-packer's outputs only under a swath start that the top never gives. The
-bench, coverage and netlist simulation of sign-off were not run with
-``band_limits``.
-
-Commit ``8d11a72`` has since split the thresholder's limit multiply. Every
-patch still applies to its RTL, the proof of mutant 27 gives a
-counterexample there as well (29 s), and ``idle,band_limits`` passes on it.
-The sign-off draw on that RTL was not run, so its survivors may differ.
+On the frozen RTL of ``8d11a72`` the sign-off draw caught 25 of 30 in runs
+6 and 7, with ``band_limits`` catching mutant 27, and 26 of 30 in run 8,
+the release run, where the check's own proof set mutant 0 aside. The
+check's item over all modules therefore passes or stays open by whether
+that proof ends within its CPU limit, and the ``tool:`` row of
+``signoff/pending`` stays. Mutants 0 and 7 are proved by the project to
+change no output. Mutants 6 and 9 rest on their hand traces, since their
+proofs ended undecided, and mutant 13 changes the packer's outputs only
+under a swath start that the top never gives.

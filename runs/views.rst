@@ -14,10 +14,9 @@ with ``make clock-figures``. The Liberty views now exist for the shift mode
 beside the functional one at every corner.
 
 On the layout of release 1.0 (build R13, commit ``42cc755``, final DEF
-``d00a34f1``), the readback passed all 41 of its items, with the port
-timing of the release's whole sign-off run (``checks/views_check.py`` with
-``--timing build/signoff/d2d`` in the clean clone, the command of ``make
-check-views`` with ``VIEW_TIMING=build/signoff/d2d``). The worst port
+``d00a34f1``), the readback passed all 41 of its items (``make
+check-views VIEW_TIMING=build/signoff/d2d`` in the clean clone, with the
+port timing of the release's recording run). The worst port
 timing differences, view less sign-off or session, are given in the
 following table for the slow, typical and fast corner.
 
