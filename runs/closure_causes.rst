@@ -87,7 +87,7 @@ detailed routing. C was dropped. The clock figures of the layout (``make
 clock-figures``, slow corner) are compared in the following table.
 
 ========================================== ===================== ================== ==================
-Figure (slow corner)                       Closing (``485c590``) R8 (``6ea7cff``) R13 (release 1.0)
+Figure (slow corner)                       Closing (``485c590``) R8 (``6ea7cff``)   R13 (release 1.0)
 ========================================== ===================== ================== ==================
 All registers, earliest to latest          2.255 to 3.254 ns     2.175 to 2.833 ns  1.989 to 3.216 ns
 Registers without ECO skew buffers         0.999 ns              0.658 ns           1.228 ns

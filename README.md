@@ -13,47 +13,62 @@ whose difference exceeds adaptive limits as 64-bit defect records. Eleven
 
 ## Status
 
-Release 1.0 is the layout of commit `2db8a73`, rebuilt from a clean clone of
-that commit with an empty build folder (final DEF MD5 `89cc4c4e`, equal to
-the working build's). Its whole sign-off run (`make signoff
-SIGNOFF_FLAGS=--record`) ended in **SIGNOFF OPEN**. 28 checks pass, among them slack in both modes at every corner, clocks, electrical rules, DRC (main rules), LVS, IR drop, power, routing, antennas, equivalence, gate simulation, the RTL register match, crossings, coverage and the bench, and the run was recorded (`runs/signoff.csv`). The only
-row of `signoff/pending` is `d2d:mutants:all`, a `tool:` row: 25 of 30
-mutants are caught against 26 needed, and the sign-off tool's proof, which
-would replace the survivors that change no output, runs under a CPU limit
-of 20 s that its patience setting does not raise. The project's own proofs
-(`runs/mutants.rst`) stand in for it. The design is therefore not signed
-off: only SIGNOFF PASS is. `runs/release_1.0.rst` gives the runs, and the
-routed layout is in `runs/layout.png`.
+Release 1.0 is the layout of commit `42cc755` (build R13), rebuilt on a
+newly installed machine from a clean clone of that commit with an empty
+build folder (final DEF MD5 `d00a34f1`, equal to the working build's on the
+earlier machine). Its release run (`signoff run signoff/d2d.toml
+--release`) ended in **SIGNOFF PASS**: all 30 checks pass, among them slack
+in both modes at every corner, clocks, electrical rules, DRC (main rules),
+LVS, IR drop, power, routing, antennas, equivalence, gate simulation, the
+RTL register match, crossings, coverage, mutants, the bench and the record
+of `runs/signoff.csv`. The recording run just before it (`make signoff
+SIGNOFF_FLAGS=--record`, same clone and database) ended in SIGNOFF OPEN
+with only `mutants` open (25 of 30 caught against 26), under the one row of
+`signoff/pending`, a `tool:` row: the check's proof that would set mutant 0
+aside runs under a CPU limit of 26 s, and finished in 18.6 s in the release
+run but was cut off in the recording run. A rerun can therefore land
+either way, and the row stays. Both runs had `HOME` set to an empty folder;
+without `HOME` the layout extractor of `lvs` stops at once with signal 11.
+Every own check passed on the same database (`make checks`, `make power`,
+`make check-views` with 41 of 41 items). `runs/release_1.0.rst` gives the
+runs, and the routed layout is in `runs/layout.png`.
 
-Open besides that row: the release run with `--release` and the kit's
-extra DRC rules were not run; the hand-off Liberty views differ from the
-block's timing at `test_valid` (0.356 ns optimistic at the slow corner)
-and `scan_out` in shift (0.417 ns pessimistic), so `make check-views`
-fails 6 of 35 items; 1,582 tie nets to SRAM pins are longer than 100 um
-(longest 1,295 um); the full load power simulation reported 23,190 timing
-check violations on 5 instances that were not analysed. The integration notes, section
-11, list them.
+Open besides that row, on the release layout: the kit's extra DRC rules
+gave no verdict (in one drc-only run alone on the machine, the
+latch-up and back-end extra decks found nothing, and the deck of 179
+front-end rules had not finished when the run was stopped to land this
+record); the main wells deck marks 1,552 `NW.b1` places inside the 8
+SRAMs that stand back to back in pairs, which sign-off does not count
+(cause not found); the density rules were not run; the registers' clock
+pins spread over 1.228 ns at the slow corner, mostly from one read capture
+branch built as four levels of small inverters (0.731 ns without the read
+capture registers), with setup met; 69 of 3,760 tie nets are longer than
+100 um, the longest 417 um; a gate-level simulation with the layout's SDF
+reports hold violations at five SRAMs, which are the kit's SRAM model
+judging against its fixed 1.0 ns limit (every SRAM input meets the
+Liberty's hold with at least 0.095 ns at the typical corner). The
+integration notes, section 11, list them.
 
-The figures below come from that run unless another source is named.
+The figures below come from those runs unless another source is named.
 
 | Target (statement of work) | Measured | Source |
 |---|---|---|
-| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.121 ns (func, slow); +13.99 ns in shift | `runs/release_1.0.rst` |
-| Hold at the fast corner, 0.05 ns uncertainty | hold +0.040 ns | `runs/release_1.0.rst` |
-| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.089 ns | `runs/release_1.0.rst` |
+| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.058 ns (func, slow); +14.42 ns in shift | `runs/release_1.0.rst` |
+| Hold at the fast corner, 0.05 ns uncertainty | hold +0.052 ns | `runs/release_1.0.rst` |
+| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.110 ns | `runs/release_1.0.rst` |
 | Throughput 640 Mpixel/s per stream | 640 Mpixel/s | bench run `workload` |
 | Record latency at most 3 lines + 20 cycles | worst 1,553 cycles at half rate, 784 at full rate, 1 cycle in hand at worst | own check on the release layout |
 | Peak fitter within 450 cycles | worst 422 cycles | `peak_fitter` unit bench |
 | About 105,000 cells | 131,652 synthesized cells and 11 SRAMs | `runs/release_1.0.rst` |
-| Outline near 2:1, long edge south, 63% starting utilization | 3,083.04 x 1,561.14 um die (4,813,117 um2, limit 4,814,000), 74.4% final | `runs/release_1.0.rst`, specification 11 |
+| Outline near 2:1, long edge south, 63% starting utilization | 3,083.04 x 1,561.14 um die (4,813,057 um2, limit 4,814,000), 74.1% final | `runs/release_1.0.rst`, specification 11 |
 | Pins south in lane order, clock, reset and scan west | met | `runs/floorplan_check.rst`, `doc/pin_table.rst` |
 | Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/release_1.0.rst` |
 | Full scan, 16 chains, clock gating | 16 chains of 1,338 to 1,339 flops shift correctly (4,125 bits compared) | own check on the release layout |
 | At least 95% of flops behind clock gates | 99.78% (21,364 of 21,411) | `make power` on the release layout |
-| Idle power at most 15% of full load | 3.4% (9.52 of 276.24 mW of cells, with the layout's delays) | `runs/power.rst`, release layout |
-| Partial load at most 55% of full load | 36.5% (100.77 mW) | `runs/power.rst`, release layout |
-| Static IR drop at most 3% per rail | 0.32% (3.8 mV) | `runs/release_1.0.rst` |
-| DRC and LVS clean | DRC main rules and LVS pass; extra rules and density not run | `runs/release_1.0.rst` |
+| Idle power at most 15% of full load | 3.0% (8.24 of 278.15 mW of cells, with the layout's delays) | `runs/power.rst`, release layout |
+| Partial load at most 55% of full load | 36.0% (100.18 mW) | `runs/power.rst`, release layout |
+| Static IR drop at most 3% per rail | 0.36% (4.3 mV) | `runs/release_1.0.rst` |
+| DRC and LVS clean | DRC main rules and LVS pass; extra rules: latch-up and back-end decks clean, front-end deck unfinished; density not run | `runs/release_1.0.rst` |
 | No control output unknown after reset | met in RTL and netlist, `scan_out` included | own check on the release layout |
 
 ## Building and testing
@@ -87,7 +102,11 @@ the integration notes),
 `make placement-picture` (the placement by unit of a final DEF),
 `make -j 2 mutant-proofs` (the equivalence proofs of the surviving mutants),
 `make equiv` and `make signoff` (the final layout, the views, the whole
-sign-off run and the own checks; `SIGNOFF_FLAGS=--record` records it). There is one level, so the flat timing of a hierarchy does not
+sign-off run and the own checks; `SIGNOFF_FLAGS=--record` records it).
+Two reports run on their own from the project's root: `sta -no_splash
+-exit checks/sram_hold.tcl` (OpenSTA; the hold slack at each SRAM's inputs
+at the typical corner, from the views) and `python3 checks/tie_lengths.py
+build/flow/final.def` (the routed length of every tie net). There is one level, so the flat timing of a hierarchy does not
 apply.
 
 ## Contents
