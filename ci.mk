@@ -30,8 +30,13 @@ ci-equiv: ci-flow
 SIGNOFF_OUT   := build/signoff/d2d
 SIGNOFF_FLAGS ?=
 
+# The layout extractor of the lvs check stops with signal 11 when HOME is
+# unset, so a run without one gets an empty folder of its own.
+SIGNOFF_HOME  := $(if $(HOME),$(HOME),$(abspath build/home))
+
 .PHONY: signoff
 
 signoff: final views
-	signoff run signoff/d2d.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	mkdir -p $(SIGNOFF_HOME)
+	HOME=$(SIGNOFF_HOME) signoff run signoff/d2d.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(BUILD)/final.odb
