@@ -262,20 +262,31 @@ figures.
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
-Mutation check      25 of 30 mutants caught, 26 needed; of the   one more mutant caught, or a proof that
-                    five survivors two are proved to change no   ends within the sign-off tool's limit
-                    output, two are traced by hand, and one
-                    acts only on inputs that the block's own
-                    stream input never gives
+Mutation check      passed in the release run (26 of 30, mutant  a proof limit that lets the sign-off
+                    0 set aside by the check's own proof), open  tool's proof of mutant 0 end in every run
+                    in the recording run (25 of 30, 26 needed),
+                    where that proof was cut off by its CPU
+                    limit; of the other survivors one is proved
+                    to change no output, two are traced by
+                    hand, and one acts only on inputs that the
+                    block's own stream input never gives
 Register clock      1.228 ns between the earliest and latest     a read capture branch of
 spread              register clock pin at the slow corner        ``reference_slot[5]`` built as a buffered
                     (0.731 ns without the read capture           leaf, not four levels of small inverters
                     registers); setup is met with it
 Tie nets            69 of 3,760 tie nets longer than 100 um,     legalizing that keeps the grouped
                     the longest 417 um                           registers beside their tie cells
-Extra DRC rules     EXTRA_DRC_ROW
-Release run         RELEASE_ROW
+Wells markers       1,552 ``NW.b1`` markers inside the 8 SRAMs   the cause found; sign-off does not count
+                    that stand back to back in pairs, where      them
+                    sign-off takes the kit's layout as a black
+                    box
+Density rules       not run; the block has no metal fill of its  a density run on the chip's GDS after its
+                    own                                          fill
 =================== ============================================ ==========================================
+
+The kit's extra DRC rules, which whole sign-off runs leave out at this
+size, passed with no marker in a drc-only run on the release layout (run
+record "Release 1.0", section 5).
 
 A gate-level simulation of the block with the SDF of the layout reports
 hold violations at the SRAMs' inputs: the kit's SRAM model keeps a fixed

@@ -33,12 +33,11 @@ Every own check passed on the same database (`make checks`, `make power`,
 `make check-views` with 41 of 41 items). `runs/release_1.0.rst` gives the
 runs, and the routed layout is in `runs/layout.png`.
 
-Open besides that row, on the release layout: the kit's extra DRC rules
-gave no verdict (in one drc-only run alone on the machine, the
-latch-up and back-end extra decks found nothing, and the deck of 179
-front-end rules had not finished when the run was stopped to land this
-record); the main wells deck marks 1,552 `NW.b1` places inside the 8
-SRAMs that stand back to back in pairs, which sign-off does not count
+A drc-only run with the kit's extra DRC rules, alone on the machine on
+the same database, passed with no marker (862 rules, 1 hour 39 minutes).
+
+Open besides the mutants row, on the release layout: the main wells deck
+marks 1,552 `NW.b1` places inside the 8 SRAMs that stand back to back in pairs, which sign-off does not count
 (cause not found); the density rules were not run; the registers' clock
 pins spread over 1.228 ns at the slow corner, mostly from one read capture
 branch built as four levels of small inverters (0.731 ns without the read
@@ -68,7 +67,7 @@ The figures below come from those runs unless another source is named.
 | Idle power at most 15% of full load | 3.0% (8.24 of 278.15 mW of cells, with the layout's delays) | `runs/power.rst`, release layout |
 | Partial load at most 55% of full load | 36.0% (100.18 mW) | `runs/power.rst`, release layout |
 | Static IR drop at most 3% per rail | 0.36% (4.3 mV) | `runs/release_1.0.rst` |
-| DRC and LVS clean | DRC main rules and LVS pass; extra rules: latch-up and back-end decks clean, front-end deck unfinished; density not run | `runs/release_1.0.rst` |
+| DRC and LVS clean | DRC (main rules in the whole runs, extra rules in a drc-only run) and LVS pass; density not run | `runs/release_1.0.rst` |
 | No control output unknown after reset | met in RTL and netlist, `scan_out` included | own check on the release layout |
 
 ## Building and testing
