@@ -123,3 +123,12 @@ the ECO, the final DEF, then the floorplan check, the flow check and the
 early sign-off run, and fails at the end if any of them failed. From an
 empty build folder it took 1,104 s (18 minutes) with 6 threads, while
 another flow and a sign-off run shared the machine, and passed every check.
+
+``.ci/run`` ran in a clean clone of commit ``c6929e4`` on the newly
+installed machine, with an empty build folder and ``HOME`` set to an empty
+folder, alone on the machine: it passed in 1,391 s (23 minutes), with the
+floorplan and flow checks passed, the early sign-off run PARTIAL as
+intended, ``mutants`` open under its ``tool:`` row (25 of 30), all seven
+unit benches and 41 model tests passed, the final netlist proved equal to
+the RTL, and the layout's final DEF equal to the release's (MD5
+``d00a34f1``).
