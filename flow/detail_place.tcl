@@ -154,9 +154,8 @@ proc output_iterm {inst} {
 # ----------------------------------------------------------------------------
 # Legal places first
 # ----------------------------------------------------------------------------
-# Tie and reset pins are grouped where their cells will stay. Global
-# placement leaves some registers over the SRAMs, and legalizing moves them
-# by up to 660 um, which took groups made before it across an SRAM.
+# Tie and reset pins are grouped where their cells will stay, so the
+# cells are legalized before the groups are made.
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Outline, SRAM stacks, tracks and channel blockages
+# floorplan.tcl  Outline, SRAM stacks, tracks and placement blockages
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -75,11 +75,14 @@ proc snap_down {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}
 }
 
+set sram_back_gap [expr {$nwell_space_different_net - 2 * $sram_nwell_back_inset}]
+
 # Places a stack from the top edge down. Orientation R0 has the pins on
 # the south edge, MX on the north edge; a channel follows every R0 that
-# has an SRAM below it, so each R0 faces an MX across it.
+# has an SRAM below it, so each R0 faces an MX across it, and each MX
+# stands back to back with the R0 below it.
 proc place_stack {srams x top} {
-    global sram_height channel_height core_y0 row_height
+    global sram_height channel_height sram_back_gap core_y0 row_height
     set y_top $top
     set placed {}
     set index 0
@@ -89,9 +92,10 @@ proc place_stack {srams x top} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         lappend placed [list [$inst getName] $orientation $x $y]
-        set y_top $y
         if {$orientation eq "R0"} {
             set y_top [expr {$y - $channel_height}]
+        } else {
+            set y_top [expr {$y - $sram_back_gap}]
         }
         incr index
     }
@@ -112,13 +116,27 @@ dict for {name placed} $stacks {
 }
 
 # ----------------------------------------------------------------------------
-# Channel blockages
+# Placement blockages
 # ----------------------------------------------------------------------------
-# The read registers and tie cells belong in the pin channels, but a full
-# channel chokes the routes into it, so the placer may fill only part of
-# the middle. The bands along the pin edges stay clear of the blockage for
-# the capture registers that global placement holds there.
-set edge_band [expr {$macro_halo_y + ($capture_rows + 1) * $row_height}]
+# The rows are cut around each SRAM and its halo, but global placement
+# reads no rows and left registers over the SRAMs, which the first
+# legalizing then moved by up to 590 um. A hard blockage over each SRAM
+# and its halo keeps global placement off them.
+foreach inst $srams {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {[microns [$box xMin]] - $macro_halo_x}] [expr {[microns [$box yMin]] - $macro_halo_y}] \
+        [expr {[microns [$box xMax]] + $macro_halo_x}] [expr {[microns [$box yMax]] + $macro_halo_y}]]
+}
+
+# The read registers and the SRAM pin drivers stand in the bands along the
+# pin edges, which global placement holds for them, and the logic around
+# them in a few free rows beside each band. The middle of each channel is
+# kept free for the routes into it. It is blocked outright: the legalizer
+# takes a blockage with a density limit as a full one, and so moved every
+# cell that global placement had left there (2,816 cells, 190 um on
+# average).
+set edge_band [expr {$macro_halo_y + ($capture_rows + $channel_free_rows) * $row_height}]
 dict for {name placed} $stacks {
     foreach {upper lower} $placed {
         if {$lower eq ""} break
@@ -126,8 +144,7 @@ dict for {name placed} $stacks {
         set channel_bottom [expr {[lindex $lower 3] + $sram_height + $edge_band}]
         set x0 [lindex $upper 2]
         if {$channel_top > $channel_bottom} {
-            create_blockage -region [list $x0 $channel_bottom [expr {$x0 + $sram_width}] $channel_top] \
-                -max_density $channel_density
+            create_blockage -region [list $x0 $channel_bottom [expr {$x0 + $sram_width}] $channel_top]
         }
     }
 }

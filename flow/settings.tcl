@@ -56,8 +56,15 @@ set channel_height      100.0
 set test_stack_margin   90.0
 set macro_halo_x        10.0
 set macro_halo_y        4.0
-set channel_density     50
 set capture_rows        4
+set channel_free_rows   3
+
+# SRAMs back to back. The NWell of the array columns ends on the back edge,
+# and the wells of two SRAMs need the kit's space between NWells of
+# different nets (NW.b1) unless a deck joins them, so the back edges stand
+# at least that far apart, rounded up to the row grid (2.18 um).
+set nwell_space_different_net 1.80
+set sram_nwell_back_inset     0.0
 
 # Routing tracks of the cell grid (the kit's own miss it)
 set track_x_pitch       0.48
@@ -105,7 +112,10 @@ set macro_strap_offset  5.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Global placement stops at half the usual overflow: at 0.1 it left about
+# 450 cells over the SRAMs, their halos and the channel middles
 set placement_density   0.70
+set placement_overflow  0.05
 set register_padding    2
 set placement_seed      1
 set utilization_max     0.85
@@ -119,10 +129,10 @@ set port_buffer         sg13g2_buf_2
 set sram_clock_advance  0.3
 
 # Local tie cells, and the planned reset tree from the leaves up
-# A tie net of up to eight pins within a half-perimeter of 60 um routes in
-# about 100 um or less.
+# A tie net of up to eight pins within a half-perimeter of 60 um routed in
+# up to 110 um, so the groups are kept within 50 um.
 set tie_fanout_max      8
-set tie_span_max        60.0
+set tie_span_max        50.0
 set reset_leaf_fanout   8
 set reset_leaf_span_max 150.0
 set reset_branch_fanout 4
