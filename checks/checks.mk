@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Scan, reset, clock gating, power and latency checks
+# checks.mk  Scan, reset, clock gating, power, latency and wells checks
 # ============================================================================
 
 include tools/checks_run.mk
@@ -28,7 +28,7 @@ POWER_CASES   := idle partial workload
 LATENCY_CASES ?= workload partial zero_limits edges
 LATENCY_DIR   := build/checks/latency
 
-CHECK_NAMES   := gating scan reset power latency
+CHECK_NAMES   := gating scan reset power latency wells
 
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES))
 
@@ -118,6 +118,14 @@ check-latency:
 	$(foreach case,$(LATENCY_CASES),$(call run_simulation,d2d_tb,tb/d2d_tb.sv $(RTL_MODELS) +test=$(case),$(LATENCY_DIR)/$(case).log,)$(newline))
 	$(call run_simulation,peak_fitter_tb,tb/units/peak_fitter_tb.sv $(RTL_MODELS),$(LATENCY_DIR)/peak_fitter.log,)
 	@python3 checks/latency_figures.py $(LATENCY_DIR) $(LATENCY_CASES)
+
+# ----------------------------------------------------------------------------
+# Wells of the back-to-back SRAMs
+# ----------------------------------------------------------------------------
+# Two of the kit's SRAM layouts at the back-to-back gap of the layout under
+# check, under the kit's wells deck with the options of sign-off
+check-wells: $(CHECK_DEF)
+	tests/wells/run.sh $(CHECK_DEF) MX/R0
 
 define newline
 
