@@ -370,6 +370,27 @@ register has a valid-qualified enable that synthesis turns into leaf gates.
 The ``clock_gate`` wrapper instantiates ``sg13g2_slgcp_1`` with ``scan_en``
 as its test enable. At least 95% of flip-flops sit behind a gate.
 
+Outside scan, the unit clocks are off over the stretches in the following
+table, counted in rising edges of ``clk``. The drain takes 800 cycles
+(interface section 4.4) and a band's fit at most 450 (section 4), and the
+fitter is allowed 50 cycles more for the correlator's pipeline ahead of it.
+A bank is handed to the fitter in lines 16, 32 and so on of a swath.
+
+=============================== ================================================
+Unit clocks                     Off
+=============================== ================================================
+Every unit clock                From the fifth edge after ``rst_n`` rises to the
+                                first valid word, and from 1,250 cycles after
+                                the last valid word to the next one
+Peak fitter                     Also inside a swath, from 500 cycles after a
+                                swath start or after the last word of a line
+                                that hands a bank over, until the next of these
+=============================== ================================================
+
+The unit clocks of the table are those of the peak fitter, the line
+buffers, the resampler, the thresholder, and the correlator's head bank and
+ring banks 1 to 3.
+
 Scan is full scan in 16 chains, stitched after placement by location.
 ``scan_out`` is tied low in the RTL. In the layout each chain reaches its
 pin through an AND gate with ``scan_mode``, placed beside the chain's last

@@ -11,14 +11,14 @@ build=build/bench/verilator
 logs=build/bench/logs
 mkdir -p "$build" "$logs"
 
-# Build, with the PDK's functional SRAM model. The limit order check is
-# bound into the thresholder here only, because sign-off's design check
-# refuses a bench that reaches inside the design.
+# Build, with the PDK's functional SRAM model. The limit order and unit
+# gate checks are bound into the design here only, because sign-off's
+# design check refuses a bench that reaches inside the design.
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
     --top-module d2d_tb -Mdir "$build" \
     -y rtl -y tb/models +libext+.sv +define+FUNCTIONAL \
-    tb/d2d_tb.sv tb/thresholder_limit_order.sv \
+    tb/d2d_tb.sv tb/thresholder_limit_order.sv tb/unit_gate_idle.sv \
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$logs/build.log" 2>&1
 if [ $? -ne 0 ]; then
