@@ -435,6 +435,16 @@ and the write pipeline sit along the south edge, and the write buses enter
 the channels from their ends. The read registers sit in the channels at the
 SRAM pins.
 
+Across a channel, each SRAM has a halo of 4 um and a band of four rows
+along its pin edge that holds its read capture registers and the cells
+that drive its inputs. Three free rows beside each band take the logic and
+clock tree cells around it, and the middle of the channel, about 40 um, is
+kept free of cells for the routes into the pins. Each SRAM with its halo is
+blocked to placement. An MX SRAM and the R0 SRAM below it stand back to
+back 2.18 um apart: the kit asks 1.8 um between NWells of different nets
+(``NW.b1``), the array's NWell ends on the back edge, and the SRAM height
+of 31 rows and 1.60 um leaves 2.18 um as the least gap on the row grid.
+
 10.3 Power grid
 ---------------
 
