@@ -300,6 +300,7 @@ Run       Commit    Patience All caught Control      Mutants   Total
 6         7d4fa13   3        25 of 30   17 of 20     631 s     not timed
 7         42cc755   3        25 of 30   17 of 20     not timed 49 min
 8         42cc755   3        26 of 30   17 of 20     not timed 48 min
+9         97bfc45   3        25 of 30   17 of 20     558 s     not timed
 ========= ========= ======== ========== ============ ========= ===========
 
 Runs 0 to 3 proved the same four mutants equivalent and replaced them (23
@@ -332,6 +333,11 @@ that the project's own proof shows to change no output (section 3). The
 check's result thus turns on whether one proof ends within 26 s of CPU, so
 the ``tool:`` row stays, and its reason says so.
 
+Run 9 was ``--only mutants -j 4`` on a working copy whose RTL and bench
+were those of commit ``97bfc45``, with the unit clock check of section 9
+in the bench runner. It left the survivors 0, 6, 7, 9 and 13, with mutant
+0's own proof cut off by its CPU limit, as in run 7.
+
 7 Patience
 ----------
 
@@ -357,3 +363,34 @@ that proof ends within its CPU limit, and the ``tool:`` row of
 change no output. Mutants 6 and 9 rest on their hand traces, since their
 proofs ended undecided, and mutant 13 changes the packer's outputs only
 under a swath start that the top never gives.
+
+9 Unit clocks
+-------------
+
+Mutant 6 holds the peak fitter's unit clock on. It changes no data output,
+but it changes when the unit is clocked. The block specification, section
+9, now gives the stretches over which each unit clock is off: from the
+fifth edge after ``rst_n`` rises to the first valid word, from 1,250 cycles
+after the last valid word (the 800-cycle drain and the fitter's 450
+cycles), and for the peak fitter also inside a swath, from 500 cycles
+after a swath start or a bank's hand-over line until the next. The bench
+runner binds ``tb/unit_gate_idle.sv`` into the design. It counts the edges
+of the unit clocks of the peak fitter, the line buffers, the resampler,
+the thresholder and the correlator's four banks over those stretches, and
+fails the run at any edge.
+
+On the RTL all 12 runs of ``tb/run_bench.sh`` pass with no edge clocked,
+after 6,937 to 69,362 judged edges of the fitter's clock per run. On a copy
+of the RTL with the fitter gate's test enable tied to 1, the change of
+mutant 6, every run fails at edge 13 ("peak fitter clocked at edge 13 with
+no work, before the first word"), and a run let past its first error
+counted all 9,893 judged edges as clocked.
+
+Sign-off's mutation check cannot run this check. It builds only the bench
+that ``design.json`` names, against a flattened netlist of the mutated
+RTL, in which the unit clock nets no longer exist, and its ``design``
+check refuses a bench that reaches inside the design. No port shows the
+unit clocks: ``scan_out`` is tied low in functional operation and the
+defect outputs do not change. A mutation run on the working copy with the
+check in place (run 9 of section 6) therefore left mutant 6 a survivor, as
+before. The ``tool:`` row covers it.
