@@ -81,6 +81,9 @@ Sign-off, R11         final            0.058      0.00       0.052      62      
 Ties split again, R12 ECO              0.049      0.00       0.045      27            0     2,690,345     ``closure_causes.rst``
 Pin diodes, R13       ECO              0.103      0.00       0.047      62            0     2,689,124     ``release_1.0.rst``
 Sign-off, ``42cc755`` final            0.058      0.00       0.052      62            0     2,689,124     ``release_1.0.rst``
+Bands, blocks, 1.1    global route     0.126      0.00       0.100      5             n/r   2,685,637     ``placement_blockages.rst``
+Bands, blocks, 1.1    ECO              0.104      0.00       0.045      5             0     2,687,781     ``placement_blockages.rst``
+Sign-off, ``97bfc45`` final            0.102      0.00       0.041      5             0     2,687,781     ``release_1.1.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -113,7 +116,11 @@ and ECO variants, and ``signoff_closing.rst`` the closing sign-off run,
 with ``excerpts/signoff_closing.txt``. ``closure_causes.rst`` records the
 builds that closed setup at its causes (R1 to R9), ``rebuild_repeat.rst``
 why an earlier rebuild differed and the stamp fix, and ``release_1.0.rst``
-the release runs.
+the release runs. ``placement_blockages.rst`` records the placement changes
+of release 1.1 around the SRAMs and their effect on legalizing, the read
+clock branches and the tie nets, ``sram_wells.rst`` the cause of the wells
+markers with the test layout of ``tests/wells``, and ``release_1.1.rst`` the
+release runs of that layout.
 
 3 Continuous integration
 ------------------------
@@ -132,3 +139,15 @@ intended, ``mutants`` open under its ``tool:`` row (25 of 30), all seven
 unit benches and 41 model tests passed, the final netlist proved equal to
 the RTL, and the layout's final DEF equal to the release's (MD5
 ``d00a34f1``).
+
+4 Pictures
+----------
+
+The pictures are of the release 1.1 layout, from the clean clone of
+``97bfc45`` (run record "Release 1.1"). ``layout.png`` is the routed
+layout that ``make final`` draws (``build/flow/final.png``), scaled to half
+its size with ImageMagick (``convert -resize 50%``). ``placement.png`` is
+the placement by unit that ``make placement-picture
+PLACEMENT_DEF=build/flow/final.def`` draws. ``congestion.png`` is the
+global route's overflow map (``build/flow/routed_overflow.png``): its 5
+tracks of overflow sit at four SRAM corners.

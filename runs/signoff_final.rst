@@ -91,9 +91,10 @@ same checks gave 3.4% and 38.1%.
 4 Pictures
 ----------
 
-``layout.png`` is the final layout of this run. ``congestion.png`` is the
-overflow map of its global route: the 232 tracks of overflow sit at the
-mouths of the SRAM pin channels, 1 to 4 tracks per gcell edge, and the
+``layout.png`` and ``congestion.png`` were the final layout of this run
+and the overflow map of its global route; both have since been redrawn
+from later layouts (run record "Runs", section 4). Its global route had
+232 tracks of overflow, at the mouths of the SRAM pin channels, 1 to 4 tracks per gcell edge, and the
 detailed route over them has no violation (``route_capacity.rst``).
 
 5 Recorded figures
