@@ -178,3 +178,13 @@ the tightened clock by 0.06 ns.
 - The limit order check does not run in sign-off's bench. It also drops
   out of every run on a flattened netlist, such as the mutants' and the
   gate simulations', which holds no ``thresholder`` module.
+
+6 Release 1.1
+-------------
+
+Release 1.1 (commit ``97bfc45``) changed only the layout scripts and their
+settings, the bench and the records. ``rtl/`` and ``constraints/`` are as
+at release 1.0 (``42cc755``), so the RTL is still that of ``8d11a72``, and
+the clean rebuild of release 1.1 synthesized the same netlist (MD5
+``a18dce8f``). The unit clock check added to the bench (block
+specification, section 9) reads the RTL and does not change it.
