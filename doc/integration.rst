@@ -60,14 +60,14 @@ SRAMs (block specification, section 10.3).
 
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per net. The figures in the following table are taken from the sign-off
-run of release 1.0 on the layout of commit ``42cc755`` (run record
-"Release 1.0", section 2).
+run of release 1.1 on the layout of commit ``97bfc45`` (run record
+"Release 1.1", section 2).
 
 =============================== ==================== ===============================
-Item                            Limit                Measured, release 1.0
+Item                            Limit                Measured, release 1.1
 =============================== ==================== ===============================
-Static IR drop, each supply     3% (36 mV)           0.36% (4.3 mV)
-Power, typical corner           none                 277.0 mW, 52.0 mW in the SRAMs
+Static IR drop, each supply     3% (36 mV)           0.29% (3.4 mV) on VSS, 0.25% on VDD
+Power, typical corner           none                 277.7 mW, 52.0 mW in the SRAMs
 =============================== ==================== ===============================
 
 Sign-off limits a chip's drop to 5% of the supply by default. Within that
@@ -94,25 +94,27 @@ Derate of cells and nets        5% early and late
 
 The block's own clock tree gives the insertion delays and skews in the
 following table, as minimum, mean and maximum latency from ``clk``. They
-were measured with ``make clock-figures`` on the layout of release 1.0
-(run record "Release 1.0"), and the block specification, section 9, gives
+were measured with ``make clock-figures`` on the layout of release 1.1
+(run record "Release 1.1"), and the block specification, section 9, gives
 them by group with their causes.
 
 ======================== ====== ===================== ========= ===================== =========
 Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ======================== ====== ===================== ========= ===================== =========
-All registers            21,411 1.989, 2.139, 3.216   1.228     0.866, 0.959, 1.380   0.514
-Port registers           178    2.084, 2.146, 2.253   0.169     0.947, 0.963, 1.006   0.059
-SRAM clocks              11     1.783, 1.864, 1.914   0.131     0.778, 0.843, 0.885   0.106
+All registers            21,411 1.991, 2.085, 2.384   0.393     0.885, 0.946, 1.060   0.175
+Port registers           178    2.018, 2.126, 2.300   0.282     0.904, 0.964, 1.033   0.129
+SRAM clocks              11     1.741, 1.804, 1.863   0.122     0.792, 0.834, 0.866   0.074
 ======================== ====== ===================== ========= ===================== =========
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore treat the block's
-mean insertion delay (2.130 ns slow, 0.956 ns fast, from the release's
-sign-off run) as the latency of ``clk``, as the Liberty views do. Sign-off
-found the port registers within 0.110 ns of each other at the slow corner.
-The SRAM clocks are fed about 0.28 ns ahead of the registers on purpose,
-and sign-off's clock skew leaves them out.
+mean insertion delay (2.078 ns slow, 0.944 ns fast, the mean that the
+release's sign-off run took for the port budgets) as the latency of
+``clk``, as the Liberty views do. Sign-off found the port
+registers within 0.225 ns of each other at the slow corner (0.110 ns on
+release 1.0), against its limit of 0.5 ns. The SRAM clocks are fed about
+0.28 ns ahead of the registers on purpose, and sign-off's clock skew
+leaves them out.
 
 5 Timing at the boundary
 ========================
@@ -255,45 +257,62 @@ to 4.
 11 Open items
 =============
 
-The items that are open on the layout of release 1.0 (commit ``42cc755``,
-run record "Release 1.0") are given in the following table with their
+The items that are open on the layout of release 1.1 (commit ``97bfc45``,
+run record "Release 1.1") are given in the following table with their
 figures.
 
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
-Mutation check      passed in the release run (26 of 30, mutant  a proof limit that lets the sign-off
-                    0 set aside by the check's own proof), open  tool's proof of mutant 0 end in every run
-                    in the recording run (25 of 30, 26 needed),
-                    where that proof was cut off by its CPU
-                    limit; of the other survivors one is proved
-                    to change no output, two are traced by
-                    hand, and one acts only on inputs that the
-                    block's own stream input never gives
-Register clock      1.228 ns between the earliest and latest     a read capture branch of
-spread              register clock pin at the slow corner        ``reference_slot[5]`` built as a buffered
-                    (0.731 ns without the read capture           leaf, not four levels of small inverters
-                    registers); setup is met with it
-Tie nets            69 of 3,760 tie nets longer than 100 um,     legalizing that keeps the grouped
-                    the longest 417 um                           registers beside their tie cells
-Wells markers       1,552 ``NW.b1`` markers inside the 8 SRAMs   the cause found; sign-off does not count
-                    that stand back to back in pairs, where      them
-                    sign-off takes the kit's layout as a black
-                    box
-Density rules       not run; the block has no metal fill of its  a density run on the chip's GDS after its
-                    own                                          fill
+Mutation check      25 of 30 caught (26 needed) in the recording a proof limit that lets the sign-off
+                    run, open under its ``tool:`` row, and the   tool's proofs end in every run
+                    same in the release run, which fails it
+                    because nothing may be open there. The
+                    check's proof that would set mutant 0 aside
+                    is cut off by its CPU limit in some runs and
+                    not in others. Of the other survivors one is
+                    proved to change no output, two are traced
+                    by hand, and one acts only on inputs that
+                    the block's own stream input never gives.
+                    Mutant 6 (the fitter's unit clock held on)
+                    is caught by the project's unit clock check,
+                    which the sign-off tool's mutation bench
+                    cannot build
+Wells markers       1,552 ``NW.b1`` markers in sign-off's wells  sign-off keeping the kit's SRAM layout, or
+                    run, inside the 8 SRAMs that stand back to   none of it, inside a black box; the chip's
+                    back in pairs. They come from the black-box  DRC of the merged layout is the check
+                    layout that sign-off checks, which holds the
+                    SRAMs' NWell without their taps. The same
+                    deck on the block's own GDS with the kit's
+                    SRAM layouts writes no marker
+Density rules       not run by sign-off. The kit's density deck  the chip's metal fill over the block, and
+                    run by hand on the block's GDS: Activ 35.5%  a density run on the chip's GDS after it
+                    and GatPoly 18.7% meet their limits; every
+                    metal is under its global minimum (Metal1
+                    32.7%, Metal2 15.7%, Metal3 20.2%, Metal4
+                    15.9%, Metal5 7.9% against 35%; TopMetal1
+                    5.7% and TopMetal2 0% against 25%), and 69
+                    windows of 800 um miss the Metal2 to Metal5
+                    coverage. The block has no fill of its own
 =================== ============================================ ==========================================
 
 The kit's extra DRC rules, which whole sign-off runs leave out at this
-size, passed with no marker in a drc-only run on the release layout (run
-record "Release 1.0", section 5).
+size, are run once on the release layout in a drc-only run (run record
+"Release 1.1", section 5).
+
+Release 1.1 closed three items of release 1.0: the registers' clock pins
+now spread over 0.393 ns at the slow corner (1.228 ns), no tie net is
+longer than 100 um (69 of 3,760 were, the longest 417 um; now 0 of 5,044,
+the longest 97.5 um), and global placement no longer leaves the SRAM
+capture logic to be moved hundreds of micrometres by legalizing. It found
+the cause of the wells markers, which stay open as above.
 
 A gate-level simulation of the block with the SDF of the layout reports
 hold violations at the SRAMs' inputs: the kit's SRAM model keeps a fixed
 hold limit of 1.0 ns, which the SDF does not replace. Against the kit's
-Liberty every SRAM input meets hold with at least 0.095 ns to spare at the
-typical corner (run record "Power at idle, partial and full load"). An
-integrator's simulation will show the same reports.
+Liberty every SRAM input meets hold with at least 0.134 ns to spare at the
+typical corner (run record "Release 1.1", section 4). An integrator's
+simulation will show the same reports.
 
 The pin, supply and scan chain tables and the clock figures come from the
 release layout. The tables are regenerated from a layout with ``make

@@ -316,7 +316,7 @@ The clock tree of the release layout gives the insertion delays in the
 following table. They were measured with ``make clock-figures`` in the
 functional mode at the slow and the fast corner, each in a session of its
 own with the parasitics of the hand-off views, on the layout of release
-1.0 (run record "Release 1.0"). The latency of a clock pin is taken midway
+1.1 (run record "Release 1.1"). The latency of a clock pin is taken midway
 between its early and its late arrival, as sign-off takes it, and is given
 as minimum, mean and maximum. Port registers capture the stream inputs and
 ``defect_ready`` or drive the defect outputs.
@@ -324,45 +324,48 @@ as minimum, mean and maximum. Port registers capture the stream inputs and
 ========================== ====== ===================== ========= ===================== =========
 Clock pins                 Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ========================== ====== ===================== ========= ===================== =========
-SRAM clocks (``A_CLK``)    11     1.783, 1.864, 1.914   0.131     0.778, 0.843, 0.885   0.106
-Port registers             178    2.084, 2.146, 2.253   0.169     0.947, 0.963, 1.006   0.059
-Other registers            21,233 1.989, 2.139, 3.216   1.228     0.866, 0.959, 1.380   0.514
-SRAM read capture          528    2.114, 2.373, 3.216   1.103     0.917, 1.048, 1.380   0.463
-Delayed by the ECO         100    2.149, 2.288, 2.599   0.449     0.935, 1.016, 1.133   0.198
-Not delayed by the ECO     21,311 1.989, 2.138, 3.216   1.228     0.866, 0.959, 1.380   0.514
-All registers              21,411 1.989, 2.139, 3.216   1.228     0.866, 0.959, 1.380   0.514
+SRAM clocks (``A_CLK``)    11     1.741, 1.804, 1.863   0.122     0.792, 0.834, 0.866   0.074
+Port registers             178    2.018, 2.126, 2.300   0.282     0.904, 0.964, 1.033   0.129
+Other registers            21,233 1.991, 2.085, 2.384   0.393     0.885, 0.946, 1.060   0.175
+SRAM read capture          528    2.042, 2.124, 2.184   0.143     0.901, 0.961, 1.005   0.104
+Delayed by the ECO         128    2.123, 2.226, 2.359   0.236     0.953, 0.993, 1.060   0.107
+Not delayed by the ECO     21,283 1.991, 2.084, 2.384   0.393     0.885, 0.946, 1.033   0.148
+All registers              21,411 1.991, 2.085, 2.384   0.393     0.885, 0.946, 1.060   0.175
 ========================== ====== ===================== ========= ===================== =========
 
-The SRAM clock pins lead the mean register by 0.275 ns at the slow corner,
+The SRAM clock pins lead the mean register by 0.281 ns at the slow corner,
 against the designed advance of 0.3 ns (``sram_clock_advance`` in the
-layout settings), and the read capture registers by 0.509 ns, because
-those are clocked later than the mean. At the fast corner the lead is
-0.116 ns, because the SRAM taps are fitted at the slow corner and every
-delay shrinks.
+layout settings), and the read capture registers by 0.320 ns. At the fast
+corner the lead is 0.112 ns, because the SRAM taps are fitted at the slow
+corner and every delay shrinks.
 
-The synchronized reset reaches the last of its 1,563 reset pins 4.418 ns
-after the clock edge at ``clk`` at the slow corner (1.966 ns at the fast
-corner). The second synchronizer stage is clocked at 2.145 ns, so 2.27 ns
-pass from its clock pin to the last reset pin through the planned reset
-tree of five buffer levels. ``rst_n`` reaches its three loads (both
-synchronizer stages and the scan bypass multiplexer) by 3.539 ns (1.560 ns
-at the fast corner) through eight repeaters, the first at the pin. Its
-input delay counts from the mean clock arrival, so about 1.4 ns of this is
-wire and buffers from the pin, against the bound of 6 ns.
+The synchronized reset reaches the last of its 1,563 reset pins 5.610 ns
+after the clock edge at ``clk`` at the slow corner (2.481 ns at the fast
+corner), with 2.335 ns of recovery slack to that pin. The second
+synchronizer stage is clocked at 2.066 ns (2.169 ns late), so 3.44 ns pass
+from its clock pin to the last reset pin: 0.95 ns in the stage itself,
+which drives 0.146 pF to the scan bypass multiplexer, and 2.49 ns through
+that multiplexer and the planned reset tree of five buffer levels. ``rst_n`` reaches its three
+loads (both synchronizer stages and the scan bypass multiplexer) by
+3.322 ns (1.472 ns at the fast corner) through seven repeaters, the first
+at the pin. Its input delay counts from the mean clock arrival, so about
+1.1 ns of this is wire and buffers from the pin, against the bound of 6 ns.
 
 Sign-off reports as clock skew the spread between the earliest and the
 latest register clock pin, each latency taken midway as above, at the mode
 and corner where it is largest. It leaves out the SRAM clock pins and the
 clock gates, so the designed SRAM advance is not part of it. On the
-release layout the registers spread by 1.228 ns in the views' parasitics,
-against 0.658 ns on the layout of commit ``2db8a73`` and 0.999 ns on the
-closing layout of commit ``485c590``. The latest pins are read capture
+release 1.1 layout the registers spread by 0.393 ns in the views'
+parasitics (sign-off: 0.408 ns), against 1.228 ns on release 1.0, 0.658 ns
+on the layout of commit ``2db8a73`` and 0.999 ns on the closing layout of
+commit ``485c590``. In release 1.0 the latest pins were read capture
 registers of ``reference_slot[5]`` (up to 3.216 ns), whose gated branch
-below the read gate was built as four levels of small inverters. The ECO
-delays the clock of 100 registers through one buffer each to give their
-logic more time (12 on ``2db8a73``, 154 on the closing layout). Without
-the read capture registers the spread is 0.731 ns. The port registers lie
-within 0.169 ns of each other at the slow corner.
+had been built as four levels of small inverters across the SRAM stack.
+In release 1.1 every read gate stands beside its capture band, and the read
+capture registers lie within 0.143 ns of each other and inside the spread
+of the other registers. The ECO delays the clock of 128 registers through
+one buffer each to give their logic more time (100 on release 1.0). The
+port registers lie within 0.282 ns of each other at the slow corner.
 
 Clock gating is in two levels. Unit gates cut the clock of a unit or of a
 correlator segment bank that has no work. Below them, every pipeline and state

@@ -106,7 +106,9 @@ reading when no strap is drawn was not found.
 
 The kit's main deck with the options of sign-off's wells run, run by hand
 on the flow's GDS of the release 1.0 layout (``final.gds``, with the kit's
-SRAM layouts merged), wrote no marker in 612 s. Sign-off's own wells run
+SRAM layouts merged), wrote no marker in 612 s, and on that of the release
+1.1 layout none in 714 s (``tests/wells/run.sh 0 MX/R0 --layout
+build/flow/final.gds --top d2d``, run record "Release 1.1", section 4). Sign-off's own wells run
 on the same layout writes the 1,552 markers, because it checks the
 black-box layout described in section 1.
 
