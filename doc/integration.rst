@@ -297,8 +297,8 @@ Density rules       not run by sign-off. The kit's density deck  the chip's meta
 =================== ============================================ ==========================================
 
 The kit's extra DRC rules, which whole sign-off runs leave out at this
-size, are run once on the release layout in a drc-only run (run record
-"Release 1.1", section 5).
+size, passed with no marker counted in a drc-only run on the release 1.1
+layout (run record "Release 1.1", section 5).
 
 Release 1.1 closed three items of release 1.0: the registers' clock pins
 now spread over 0.393 ns at the slow corner (1.228 ns), no tie net is

@@ -9,65 +9,94 @@ fit, resamples the reference with a bicubic filter, and reports test pixels
 whose difference exceeds adaptive limits as 64-bit defect records. Eleven
 256x48 SRAMs hold the line buffers.
 
-![d2d release 1.0, placement by unit](runs/placement.png)
+![d2d release 1.1, placement by unit](runs/placement.png)
 
 ## Status
 
-Release 1.0 is the layout of commit `42cc755` (build R13), rebuilt on a
-newly installed machine from a clean clone of that commit with an empty
-build folder (final DEF MD5 `d00a34f1`, equal to the working build's on the
-earlier machine). Its release run (`signoff run signoff/d2d.toml
---release`) ended in **SIGNOFF PASS**: all 30 checks pass, among them slack
-in both modes at every corner, clocks, electrical rules, DRC (main rules),
-LVS, IR drop, power, routing, antennas, equivalence, gate simulation, the
-RTL register match, crossings, coverage, mutants, the bench and the record
-of `runs/signoff.csv`. The recording run just before it (`make signoff
-SIGNOFF_FLAGS=--record`, same clone and database) ended in SIGNOFF OPEN
-with only `mutants` open (25 of 30 caught against 26), under the one row of
-`signoff/pending`, a `tool:` row: the check's proof that would set mutant 0
-aside runs under a CPU limit of 26 s, and finished in 18.6 s in the release
-run but was cut off in the recording run. A rerun can therefore land
-either way, and the row stays. Both runs had `HOME` set to an empty folder;
-without `HOME` the layout extractor of `lvs` stops at once with signal 11.
-Every own check passed on the same database (`make checks`, `make power`,
-`make check-views` with 41 of 41 items). `runs/release_1.0.rst` gives the
-runs, and the routed layout is in `runs/layout.png`.
+Release 1.1 is the layout of commit `97bfc45`, built on a newly installed
+machine from a clean clone of that commit with an empty build folder (final
+DEF MD5 `c2bdc1a1`, equal to the working build's on the earlier machine).
+Its recording run (`make signoff SIGNOFF_FLAGS=--record`) ended in SIGNOFF
+OPEN: 28 checks pass, among them slack in both modes at every corner,
+clocks, electrical rules, DRC (main rules), LVS, IR drop, power, routing,
+antennas, equivalence, gate simulation, the RTL register match, crossings,
+coverage and the bench, and only `mutants` is open (25 of 30 caught against
+26) under the one row of `signoff/pending`, a `tool:` row: the check's
+proofs run under a CPU limit that cuts off the proof that would set mutant
+0 aside in some runs and not in others. Its release run (`signoff run
+signoff/d2d.toml --release`) on the same database ended in **SIGNOFF
+FAIL**, with `mutants` the only check failed: a release run lets nothing
+stay open, and the check drew the same 25 of 30 with the same proof cut
+off. Every other check passed, `record` among them with every figure equal
+to the recorded one. Release 1.1 is therefore not signed off: it stands at
+SIGNOFF OPEN with only the `tool:` row open, as release 1.0's recording run
+did (release 1.0's release run passed because that proof ended in time).
+Both runs had `HOME` set to an empty folder. Every own check passed on the
+same database (`make checks`, `make power`, `make check-views`).
+`runs/release_1.1.rst` gives the runs, and the routed layout is in
+`runs/layout.png`.
 
-A drc-only run with the kit's extra DRC rules, alone on the machine on
-the same database, passed with no marker (862 rules, 1 hour 39 minutes).
+A drc-only run with the kit's extra DRC rules, alone on the machine on the
+same database, passed with no marker counted (862 rules, 1 hour 56
+minutes).
 
-Open besides the mutants row, on the release layout: the main wells deck
-marks 1,552 `NW.b1` places inside the 8 SRAMs that stand back to back in pairs, which sign-off does not count
-(cause not found); the density rules were not run; the registers' clock
-pins spread over 1.228 ns at the slow corner, mostly from one read capture
-branch built as four levels of small inverters (0.731 ns without the read
-capture registers), with setup met; 69 of 3,760 tie nets are longer than
-100 um, the longest 417 um; a gate-level simulation with the layout's SDF
-reports hold violations at five SRAMs, which are the kit's SRAM model
-judging against its fixed 1.0 ns limit (every SRAM input meets the
-Liberty's hold with at least 0.095 ns at the typical corner). The
-integration notes, section 11, list them.
+Release 1.1 closes these items of release 1.0, in the same outline and with
+the same RTL: the registers' clock pins spread over 0.393 ns at the slow
+corner (1.228 ns), the read capture registers within 0.143 ns of each other
+and inside the spread of the rest; no tie net is longer than 100 um (69
+were, the longest 417 um; now the longest is 97.5 um); hard blockages
+keep global placement off the SRAMs and their halos (142 cells still land
+over the SRAMs, against 259), and the first legalizing moves cells by
+299,237 um in all and 141.9 um at most (1,071,950 and 815.2 um). Setup
+slack is +0.102 ns (+0.058 ns) and hold slack +0.041 ns (+0.052 ns).
 
-The figures below come from those runs unless another source is named.
+Open on release 1.1:
+
+- the mutation check's `tool:` row, as above. Survivor 6 (the fitter's
+  unit clock held on) is caught by the bench's new unit clock check, which
+  the mutation check cannot build;
+- sign-off's wells run still writes 1,552 `NW.b1` markers inside the 8
+  SRAMs that stand back to back, which it does not count. They come from
+  the black-box layout that sign-off checks, which keeps the SRAMs' NWell
+  without their taps; the kit's wells deck on the block's own GDS with the
+  kit's SRAM layouts writes none (`runs/sram_wells.rst`, with the test
+  layout of `tests/wells`);
+- density: not run in sign-off; run by hand, every metal is under its
+  global minimum (Metal5 7.9%, TopMetal2 0%), since the block has no fill;
+- a gate-level simulation with the layout's SDF reports hold violations at
+  the SRAMs, which are the kit's SRAM model judging against its fixed 1.0
+  ns limit (every SRAM input meets the Liberty's hold with at least
+  0.134 ns at the typical corner).
+
+The integration notes, section 11, list them.
+
+Release 1.0 is the layout of commit `42cc755` (SIGNOFF PASS in its release
+run, setup +0.058 ns, hold +0.052 ns; `runs/release_1.0.rst`). It stays
+buildable: in a clean clone, `git checkout 42cc755 && make final` rebuilds
+its layout (final DEF MD5 `d00a34f1`), and `make signoff` there runs its
+sign-off.
+
+The figures below come from the release 1.1 runs unless another source is
+named.
 
 | Target (statement of work) | Measured | Source |
 |---|---|---|
-| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.058 ns (func, slow); +14.42 ns in shift | `runs/release_1.0.rst` |
-| Hold at the fast corner, 0.05 ns uncertainty | hold +0.052 ns | `runs/release_1.0.rst` |
-| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.110 ns | `runs/release_1.0.rst` |
+| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.102 ns (func, slow); shift met by +14.22 ns or more | `runs/release_1.1.rst` |
+| Hold at the fast corner, 0.05 ns uncertainty | hold +0.041 ns | `runs/release_1.1.rst` |
+| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.225 ns (limit 0.5) | `runs/release_1.1.rst` |
 | Throughput 640 Mpixel/s per stream | 640 Mpixel/s | bench run `workload` |
 | Record latency at most 3 lines + 20 cycles | worst 1,553 cycles at half rate, 784 at full rate, 1 cycle in hand at worst | own check on the release layout |
 | Peak fitter within 450 cycles | worst 422 cycles | `peak_fitter` unit bench |
-| About 105,000 cells | 131,652 synthesized cells and 11 SRAMs | `runs/release_1.0.rst` |
-| Outline near 2:1, long edge south, 63% starting utilization | 3,083.04 x 1,561.14 um die (4,813,057 um2, limit 4,814,000), 74.1% final | `runs/release_1.0.rst`, specification 11 |
+| About 105,000 cells | 131,652 synthesized cells and 11 SRAMs | `runs/release_1.1.rst` |
+| Outline near 2:1, long edge south, 63% starting utilization | 3,083.04 x 1,561.14 um die (4,813,057 um2, limit 4,814,000), 74.0% final | `runs/release_1.1.rst`, specification 11 |
 | Pins south in lane order, clock, reset and scan west | met | `runs/floorplan_check.rst`, `doc/pin_table.rst` |
-| Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/release_1.0.rst` |
+| Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/release_1.1.rst` |
 | Full scan, 16 chains, clock gating | 16 chains of 1,338 to 1,339 flops shift correctly (4,125 bits compared) | own check on the release layout |
 | At least 95% of flops behind clock gates | 99.78% (21,364 of 21,411) | `make power` on the release layout |
-| Idle power at most 15% of full load | 3.0% (8.24 of 278.15 mW of cells, with the layout's delays) | `runs/power.rst`, release layout |
-| Partial load at most 55% of full load | 36.0% (100.18 mW) | `runs/power.rst`, release layout |
-| Static IR drop at most 3% per rail | 0.36% (4.3 mV) | `runs/release_1.0.rst` |
-| DRC and LVS clean | DRC (main rules in the whole runs, extra rules in a drc-only run) and LVS pass; density not run | `runs/release_1.0.rst` |
+| Idle power at most 15% of full load | 3.3% (9.361 of 282.505 mW of cells, with the layout's delays) | `make power`, `runs/release_1.1.rst` |
+| Partial load at most 55% of full load | 36.5% (103.140 mW) | `make power`, `runs/release_1.1.rst` |
+| Static IR drop at most 3% per rail | 0.28% (3.42 mV) on VSS, 0.25% on VDD | `runs/release_1.1.rst` |
+| DRC and LVS clean | DRC (main rules in the whole runs, extra rules in a drc-only run) and LVS pass; density fails by hand for lack of fill | `runs/release_1.1.rst` |
 | No control output unknown after reset | met in RTL and netlist, `scan_out` included | own check on the release layout |
 
 ## Building and testing
@@ -93,7 +122,9 @@ Other targets: `make synth`, `make final` (routed database, DEF and GDS),
 corner and SDC per mode, from `VIEW_DB` and `VIEW_GDS`, which may name a
 saved copy), `make check-views` (the views read back against the layout and
 sign-off's port timing), `make clock-figures` (clock insertion delay, skew
-and reset arrival by group), `make checks` (the project's own checks), `make power` (power reports
+and reset arrival by group), `make checks` (the project's own checks, among them `check-wells`, which
+runs the kit's wells deck on two of its SRAMs back to back at the layout's
+gap; `tests/wells/README.txt` gives its options), `make power` (power reports
 at idle, partial and full load from the layout's extraction and simulated
 activity), `make timing-agreement` (the flow's slack against a sign-off
 run's), `make datasheet-tables` (the pin, supply and scan chain tables of
@@ -115,7 +146,7 @@ apply.
 | `doc/` | specification, interface specification, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tb/`, `tests/` | top-level and unit testbenches, generated cases, model tests |
+| `tb/`, `tests/` | top-level and unit testbenches, generated cases, model tests, the wells test layout |
 | `constraints/` | timing constraints by mode |
 | `flow/` | layout scripts, one per stage, their settings and the view rules |
 | `tools/` | everything that names the tools, with their versions |
