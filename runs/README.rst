@@ -140,6 +140,15 @@ unit benches and 41 model tests passed, the final netlist proved equal to
 the RTL, and the layout's final DEF equal to the release's (MD5
 ``d00a34f1``).
 
+``.ci/run`` ran again in a clean clone of commit ``48fb484``, the records
+of release 1.1, on the same machine with an empty build folder and
+``HOME`` set to an empty folder, alone on the machine: it passed in 1,188 s
+(20 minutes), with the floorplan and flow checks passed, the early sign-off
+run PARTIAL as intended, ``mutants`` open under its ``tool:`` row (25 of
+30), all seven unit benches and 41 model tests passed, the final netlist
+proved equal to the RTL, and the layout's final DEF equal to release 1.1's
+(MD5 ``c2bdc1a1``).
+
 4 Pictures
 ----------
 
