@@ -63,3 +63,14 @@ define run_power_measure
 	$(POWER_TOOL) -no_init -exit -threads $(CHECK_THREADS) checks/power_measure.tcl > $(8) 2>&1 \
 	    || (grep '^FAIL' $(8) || tail -20 $(8); exit 1)
 endef
+
+# Power of every cell of one case, SPEF or the flow's wire estimate:
+# $(1) DEF, $(2) SPEF or empty, $(3) pin activity, $(4) scope, $(5) cell table,
+# $(6) design groups, $(7) log
+define run_power_breakdown
+	FLOW_DIR=$(abspath $(FLOW_SCRIPTS)) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
+	POWER_DEF=$(1) $(if $(strip $(2)),POWER_SPEF=$(strip $(2))) POWER_SAIF=$(3) POWER_SCOPE=$(4) \
+	BREAKDOWN_CELLS=$(strip $(5)) BREAKDOWN_GROUPS=$(6) \
+	$(POWER_TOOL) -no_init -exit -threads $(CHECK_THREADS) checks/power_breakdown.tcl > $(7) 2>&1 \
+	    || (grep '^FAIL' $(7) || tail -20 $(7); exit 1)
+endef
