@@ -92,3 +92,26 @@ $(POWER_DIR)/gating.txt: $(POWER_NETLIST) checks/clock_gating.py checks/netlist.
 power: $(foreach case,$(POWER_CASES),$(POWER_DIR)/$(case).figures) $(POWER_DIR)/gating.txt $(POWER_SIM_INPUTS)
 	python3 checks/power_reports.py $(POWER_DIR) --database $(POWER_DB) --spef $(POWER_SPEF) \
 	    --corner $(POWER_CORNER) --delays $(POWER_DELAYS) --period $(POWER_PERIOD)
+
+# ----------------------------------------------------------------------------
+# Breakdown of the full load
+# ----------------------------------------------------------------------------
+# Phony on purpose, like the datasheet tables, so that it reads what make
+# power left and never starts the layout flow or a simulation. A zero-delay
+# run in $(POWER_DIR)/zero is compared only when its netlist copy equals this
+# one, because its net names would not match another layout's.
+BREAKDOWN_DIR  := $(POWER_DIR)/breakdown
+BREAKDOWN_CASE := workload
+BREAKDOWN_ZERO ?= $(shell cmp -s $(POWER_DIR)/zero/netlist.v $(POWER_NETLIST) && \
+                    ls $(POWER_DIR)/zero/activity/$(BREAKDOWN_CASE).nets.saif 2>/dev/null)
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	$(call run_power_breakdown,$(POWER_DEF),$(POWER_SPEF),$(POWER_DIR)/activity/$(BREAKDOWN_CASE).saif,$(POWER_SCOPE),\
+	    $(BREAKDOWN_DIR)/$(BREAKDOWN_CASE).cells.tsv,$(BREAKDOWN_DIR)/$(BREAKDOWN_CASE).groups,$(BREAKDOWN_DIR)/$(BREAKDOWN_CASE).log)
+	python3 checks/power_breakdown.py $(BREAKDOWN_DIR)/$(BREAKDOWN_CASE).cells.tsv $(POWER_NETLIST) \
+	    $(POWER_DIR)/activity/$(BREAKDOWN_CASE).nets.saif $(BREAKDOWN_ZERO) $(TYPICAL_LIBS) \
+	    --figures $(POWER_DIR)/$(BREAKDOWN_CASE).figures --scope $(POWER_SCOPE) --period $(POWER_PERIOD) \
+	    --output $(BREAKDOWN_DIR)/$(BREAKDOWN_CASE).txt
