@@ -7,6 +7,7 @@
     "rtl/line_buffers.sv",
     "rtl/stream_input.sv",
     "rtl/config_regs.sv",
+    "rtl/operand_hold.sv",
     "rtl/correlator_edge_sums.sv",
     "rtl/correlator_ring.sv",
     "rtl/correlator.sv",

@@ -116,11 +116,8 @@ module correlator (
     // ========================================================================
     // Window rows 4 to 6 are reference rows yc-1 to yc+1, and window columns
     // 2 to 9 cover every dx for the four lanes.
-    // The squares take their own copy of the reference pixels, so that the
-    // pair adders and the square arrays do not share one wide fan-out.
     logic [LANES-1:0][11:0]              test_pixel;
     logic [ROWS-1:0][COLUMNS-1:0][11:0]  reference_pixel;
-    logic [ROWS-1:0][COLUMNS-1:0][11:0]  square_pixel;
 
     always_ff @(posedge clk) begin
         if (work) begin
@@ -130,7 +127,6 @@ module correlator (
             for (int row = 0; row < ROWS; row++) begin
                 for (int column = 0; column < COLUMNS; column++) begin
                     reference_pixel[row][column] <= window[((4 + row) * 12 + 2 + column) * 12 +: 12];
-                    square_pixel[row][column]    <= window[((4 + row) * 12 + 2 + column) * 12 +: 12];
                 end
             end
         end
@@ -156,14 +152,26 @@ module correlator (
     // Outer columns 2 and 3 at a segment's first word, 8 and 9 at its last
     assign edge_step = stage_first[1] || stage_last[1];
 
+    // The outer squares are taken only at edge steps, so their operands are
+    // held at zero in between and the squarers stay still.
+    logic [ROWS-1:0][1:0][11:0] outer_choice;
+
     always_comb begin
         for (int row = 0; row < ROWS; row++) begin
             for (int side = 0; side < 2; side++) begin
-                outer_select[row][side] = stage_first[1] ? square_pixel[row][side]
-                                                         : square_pixel[row][6 + side];
+                outer_choice[row][side] = stage_first[1] ? reference_pixel[row][side]
+                                                         : reference_pixel[row][6 + side];
             end
         end
     end
+
+    operand_hold #(
+        .WIDTH (ROWS * 2 * 12)
+    ) outer_hold (
+        .data   (outer_choice),
+        .enable (edge_step),
+        .held   (outer_select)
+    );
 
     always_ff @(posedge clk) begin
         if (stage_work[1]) begin
@@ -182,9 +190,9 @@ module correlator (
 
             for (int row = 0; row < ROWS; row++) begin
                 for (int column = 0; column < 4; column++) begin
-                    middle_pixel[row][column]  <= square_pixel[row][2 + column];
-                    middle_square[row][column] <= square_pixel[row][2 + column]
-                                                * square_pixel[row][2 + column];
+                    middle_pixel[row][column]  <= reference_pixel[row][2 + column];
+                    middle_square[row][column] <= reference_pixel[row][2 + column]
+                                                * reference_pixel[row][2 + column];
                 end
             end
 

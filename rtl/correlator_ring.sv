@@ -137,6 +137,15 @@ module correlator_ring (
     // ------------------------------------------------------------------------
     // Bank registers
     // ------------------------------------------------------------------------
+    // The head changes in every cycle, but ring position 3 reads it only at a
+    // rotation and the fitter only with bank_valid. Both read it through an
+    // AND, so that their data inputs stay still in between.
+    logic                 head_open;
+    logic [BANK_BITS-1:0] head_held;
+
+    assign head_open = rotate || bank_valid;
+    assign head_held = head & {BANK_BITS{head_open}};
+
     always_ff @(posedge head_clock) begin
         head <= next_head;
     end
@@ -150,7 +159,7 @@ module correlator_ring (
     end
 
     always_ff @(posedge ring_3_clock) begin
-        ring_3 <= head;
+        ring_3 <= head_held;
     end
 
     // ------------------------------------------------------------------------
@@ -191,13 +200,13 @@ module correlator_ring (
         end
     end
 
-    assign bank_st  = head[ST_LSB +: 24];
-    assign bank_stt = head[STT_LSB +: 36];
+    assign bank_st  = head_held[ST_LSB +: 24];
+    assign bank_stt = head_held[STT_LSB +: 36];
 
     for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_output
-        assign bank_sr[24 * offset +: 24]  = head[SR_LSB + 24 * offset +: 24];
-        assign bank_srr[36 * offset +: 36] = head[SRR_LSB + 36 * offset +: 36];
-        assign bank_square_sum[38 * offset +: 38] = head[SQ_LSB + 38 * offset +: 38];
+        assign bank_sr[24 * offset +: 24]  = head_held[SR_LSB + 24 * offset +: 24];
+        assign bank_srr[36 * offset +: 36] = head_held[SRR_LSB + 36 * offset +: 36];
+        assign bank_square_sum[38 * offset +: 38] = head_held[SQ_LSB + 38 * offset +: 38];
     end
 
 endmodule

@@ -444,39 +444,104 @@ module line_buffers (
     // that cycle still samples its own line.
     always_ff @(posedge unit_clock or negedge reset_n) begin
         if (!reset_n) begin
-            stage_valid        <= 1'b0;
+            stage_valid      <= 1'b0;
+            stage_word       <= 8'd0;
+            stage_row        <= 14'd0;
+            stage_corr_valid <= 1'b0;
+            stage_res_valid  <= 1'b0;
+        end else begin
+            stage_valid      <= issue;
+            stage_word       <= issue_word;
+            stage_row        <= line_row;
+            stage_corr_valid <= corr_row_valid(line_above, line_drain);
+            stage_res_valid  <= res_row_valid(line_above);
+        end
+    end
+
+    // Select copies
+    // The copies of each select are equal and change only at line and
+    // segment edges, so they load only when the first copy differs from
+    // the new value. Their clocks then stay off for most of a line.
+    logic       first_next;
+    logic       last_next;
+    logic [7:0] source_next      [7];
+    logic [3:0] corr_source_next;
+    logic [3:0] res_source_next;
+    logic       first_moves;
+    logic       last_moves;
+    logic [6:0] source_moves;
+    logic       corr_source_moves;
+    logic       res_source_moves;
+
+    assign first_next       = issue_word == 8'd0;
+    assign last_next        = tail_pending;
+    assign corr_source_next = {4{corr_row_valid(line_above, line_drain) & test_fetch}} & corr_slot(line_test_slot);
+    assign res_source_next  = {4{res_row_valid(line_above) & test_fetch}} & res_slot(line_test_slot);
+
+    always_comb begin
+        for (int r = 0; r < 7; r++) begin
+            source_next[r]  = row_source(r, line_slot, line_above, line_drain) & {8{reference_fetch}};
+            source_moves[r] = source_next[r] != stage_source[r][0];
+        end
+    end
+
+    assign first_moves       = first_next != stage_first_left[0];
+    assign last_moves        = last_next != stage_last[0];
+    assign corr_source_moves = corr_source_next != stage_corr_source[0];
+    assign res_source_moves  = res_source_next != stage_res_source[0];
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
             stage_first_left   <= 28'd0;
             stage_first_middle <= 28'd0;
-            stage_last         <= 28'd0;
-            stage_word         <= 8'd0;
-            stage_row          <= 14'd0;
-            stage_corr_valid   <= 1'b0;
-            stage_res_valid    <= 1'b0;
-            for (int k = 0; k < 4; k++) begin
-                stage_corr_source[k] <= 4'd0;
-                stage_res_source[k]  <= 4'd0;
-                for (int r = 0; r < 7; r++) begin
+        end else if (first_moves) begin
+            stage_first_left   <= {28{first_next}};
+            stage_first_middle <= {28{first_next}};
+        end
+    end
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_last <= 28'd0;
+        end else if (last_moves) begin
+            stage_last <= {28{last_next}};
+        end
+    end
+
+    for (genvar r = 0; r < 7; r++) begin : source_copies
+        always_ff @(posedge unit_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                for (int k = 0; k < 4; k++) begin
                     stage_source[r][k] <= 8'd0;
                 end
-            end
-        end else begin
-            stage_valid        <= issue;
-            stage_first_left   <= {28{issue_word == 8'd0}};
-            stage_first_middle <= {28{issue_word == 8'd0}};
-            stage_last         <= {28{tail_pending}};
-            stage_word         <= issue_word;
-            stage_row          <= line_row;
-            stage_corr_valid   <= corr_row_valid(line_above, line_drain);
-            stage_res_valid    <= res_row_valid(line_above);
-
-            for (int k = 0; k < 4; k++) begin
-                for (int r = 0; r < 7; r++) begin
-                    stage_source[r][k] <= row_source(r, line_slot, line_above, line_drain) & {8{reference_fetch}};
+            end else if (source_moves[r]) begin
+                for (int k = 0; k < 4; k++) begin
+                    stage_source[r][k] <= source_next[r];
                 end
-                stage_corr_source[k] <= {4{corr_row_valid(line_above, line_drain) & test_fetch}}
-                                      & corr_slot(line_test_slot);
-                stage_res_source[k]  <= {4{res_row_valid(line_above) & test_fetch}}
-                                      & res_slot(line_test_slot);
+            end
+        end
+    end
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int k = 0; k < 4; k++) begin
+                stage_corr_source[k] <= 4'd0;
+            end
+        end else if (corr_source_moves) begin
+            for (int k = 0; k < 4; k++) begin
+                stage_corr_source[k] <= corr_source_next;
+            end
+        end
+    end
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int k = 0; k < 4; k++) begin
+                stage_res_source[k] <= 4'd0;
+            end
+        end else if (res_source_moves) begin
+            for (int k = 0; k < 4; k++) begin
+                stage_res_source[k] <= res_source_next;
             end
         end
     end

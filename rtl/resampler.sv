@@ -158,6 +158,28 @@ module resampler (
         if (step_valid) begin
             select_pixels  <= window_columns;
             select_phase_x <= offset_x[4:0];
+        end
+    end
+
+    // The copies load only when the phase moves, at segment and band starts,
+    // so that their clocks stay off for the rest of a segment.
+    logic [4:0] vertical_phase;
+    logic       vertical_loaded;
+    logic       vertical_reload;
+
+    assign vertical_reload = step_valid && (!vertical_loaded || offset_y[4:0] != vertical_phase);
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            vertical_loaded <= 1'b0;
+        end else if (step_valid) begin
+            vertical_loaded <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge unit_clock) begin
+        if (vertical_reload) begin
+            vertical_phase <= offset_y[4:0];
             for (int c = 0; c < COLUMNS; c++) begin
                 select_outer_first[c]  <= vertical_outer_first;
                 select_inner_first[c]  <= vertical_inner_first;
@@ -224,6 +246,26 @@ module resampler (
             for (int c = 0; c < COLUMNS; c++) begin
                 column_value[c] <= $signed(VALUE_BITS'(product_inner[c]) - VALUE_BITS'(product_outer[c]));
             end
+        end
+    end
+
+    logic [4:0] horizontal_phase;
+    logic       horizontal_loaded;
+    logic       horizontal_reload;
+
+    assign horizontal_reload = stage_valid[2] && (!horizontal_loaded || product_phase_x != horizontal_phase);
+
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            horizontal_loaded <= 1'b0;
+        end else if (stage_valid[2]) begin
+            horizontal_loaded <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge unit_clock) begin
+        if (horizontal_reload) begin
+            horizontal_phase <= product_phase_x;
             for (int k = 0; k < LANES; k++) begin
                 column_outer_first[k]  <= horizontal_outer_first;
                 column_inner_first[k]  <= horizontal_inner_first;
@@ -285,49 +327,79 @@ module resampler (
     // Result and step alignment (stages 5 to 8)
     // ========================================================================
 
-    logic [LANES*PIXEL_BITS-1:0] resampled_stage [STAGES:5];
-    logic [13:0]                 row_stage       [STAGES:1];
-    logic [7:0]                  word_stage      [STAGES:1];
-    logic [47:0]                 test_stage      [STAGES:1];
+    localparam int STEP_SLOTS   = STAGES - 1;
+    localparam int RESULT_SLOTS = STAGES - 5;
+
+    logic [13:0]                 row_stage    [STAGES:1];
+    logic [7:0]                  word_slot    [STEP_SLOTS];
+    logic [47:0]                 test_slot    [STEP_SLOTS];
+    logic [LANES*PIXEL_BITS-1:0] result_slot  [RESULT_SLOTS];
+    logic [2:0]                  step_index;
+    logic [1:0]                  result_index;
+    logic [7:0]                  word_out;
+    logic [47:0]                 test_out;
+    logic [LANES*PIXEL_BITS-1:0] resampled_out;
+
+    // The step's word and test pixels wait in seven slots and the result in
+    // three, in place of a register per stage. The slot index advances with
+    // every unit clock, so a slot is read into the output register at the
+    // edge that writes it again, seven or three clocks after it was written.
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            step_index   <= 3'd0;
+            result_index <= 2'd0;
+        end else begin
+            step_index   <= (step_index == 3'(STEP_SLOTS - 1)) ? 3'd0 : step_index + 3'd1;
+            result_index <= (result_index == 2'(RESULT_SLOTS - 1)) ? 2'd0 : result_index + 2'd1;
+        end
+    end
 
     always_ff @(posedge unit_clock) begin
         if (step_valid) begin
-            row_stage[1]  <= res_row;
-            word_stage[1] <= step_word;
-            test_stage[1] <= res_test;
+            word_slot[step_index] <= step_word;
+            test_slot[step_index] <= res_test;
         end
     end
 
     always_ff @(posedge unit_clock) begin
         if (stage_valid[4]) begin
-            resampled_stage[5] <= saturated;
+            result_slot[result_index] <= saturated;
+        end
+    end
+
+    always_ff @(posedge unit_clock) begin
+        if (stage_valid[STAGES-1]) begin
+            word_out      <= word_slot[step_index];
+            test_out      <= test_slot[step_index];
+            resampled_out <= result_slot[result_index];
+        end
+    end
+
+    // The row moves once a line, so its copies load only when they differ
+    always_ff @(posedge unit_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            row_stage[1] <= 14'd0;
+        end else if (step_valid && res_row != row_stage[1]) begin
+            row_stage[1] <= res_row;
         end
     end
 
     // The arithmetic needs five stages. Three more bring the result to the
     // eight-cycle latency that the thresholder and the packer are timed to.
     for (genvar n = 2; n <= STAGES; n++) begin : carry
-        always_ff @(posedge unit_clock) begin
-            if (stage_valid[n-1]) begin
-                row_stage[n]  <= row_stage[n-1];
-                word_stage[n] <= word_stage[n-1];
-                test_stage[n] <= test_stage[n-1];
-            end
-        end
-
-        if (n > 5) begin : result
-            always_ff @(posedge unit_clock) begin
-                if (stage_valid[n-1]) begin
-                    resampled_stage[n] <= resampled_stage[n-1];
-                end
+        always_ff @(posedge unit_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                row_stage[n] <= 14'd0;
+            end else if (stage_valid[n-1] && row_stage[n-1] != row_stage[n]) begin
+                row_stage[n] <= row_stage[n-1];
             end
         end
     end
 
     assign sample_valid     = stage_valid[STAGES];
     assign sample_row       = row_stage[STAGES];
-    assign sample_word      = word_stage[STAGES];
-    assign sample_test      = test_stage[STAGES];
-    assign sample_resampled = resampled_stage[STAGES];
+    assign sample_word      = word_out;
+    assign sample_test      = test_out;
+    assign sample_resampled = resampled_out;
 
 endmodule
