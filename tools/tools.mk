@@ -22,6 +22,17 @@ define run_synthesis
 	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
 endef
 
+# Port activity of one testbench case on the RTL, for the router's power
+# pricing: $(1) VCD, $(2) case, $(3) log
+SRAM_RTL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+define run_port_activity
+	mkdir -p $(dir $(1)) $(dir $(3))
+	$(SIM_TOOL) sim --top d2d_tb --threads 4 -vcd $(1) tb/d2d_tb.sv $(RTL_FILES) tb/models/sg13g2_slgcp_1.sv \
+	    +define+FUNCTIONAL $(SRAM_RTL_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	    $(SRAM_RTL_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v +test=$(2) > $(3) 2>&1 || true
+	grep -q '^BENCH PASS' $(3) || (tail -5 $(3); rm -f $(1); echo "port activity: case $(2) fails on the RTL"; exit 1)
+endef
+
 # Layout stage: $(1) stage name, $(2) input database or empty, $(3) output database
 define run_layout
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
@@ -30,7 +41,7 @@ define run_layout
 	FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
 	DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	$(if $(2),INPUT_DB=$(abspath $(2))) OUTPUT_DB=$(abspath $(3)) \
-	TOOL_HOOKS=$(abspath $(TOOL_HOOKS)) LANE_MAP=$(abspath $(LANE_MAP)) \
+	TOOL_HOOKS=$(abspath $(TOOL_HOOKS)) LANE_MAP=$(abspath $(LANE_MAP)) ACTIVITY_VCD=$(abspath $(ACTIVITY_VCD)) \
 	$(PNR_TOOL) -exit $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
 endef
 

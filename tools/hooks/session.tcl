@@ -9,3 +9,7 @@ set_extraction_rules_file -flow $::platform_dir/rcx_patterns.rules
 # and the router's crosstalk cures turned them into chains of buffers, so
 # those cures stay off
 set_signoff_parts -noise_cures 0
+
+# Placement and repair price the power of the workload case, glitches
+# included, from the ports' activity in a simulation of the RTL
+set_power_test -input_vcd $::env(ACTIVITY_VCD) -scope d2d_tb/dut
