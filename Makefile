@@ -64,7 +64,7 @@ $(STAMP_DIR)/settings/%.md5: $(FLOW_SCRIPTS)/settings.tcl
 	@$(call settings_up_to,$*) | md5sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-stage_inputs = $(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/common.tcl $(SDC_FILE) \
+stage_inputs = $(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/common.tcl $(SDC_FILE) $(ACTIVITY_VCD) \
     $(wildcard $(TOOL_HOOKS)/session.tcl $(TOOL_HOOKS)/$(1).tcl)) $(STAMP_DIR)/settings/$(1).md5
 
 # ----------------------------------------------------------------------------
@@ -76,6 +76,17 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
 	$(call run_synthesis,$@,$(FLOW_REPORTS))
 	PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/unit_counts.tcl $@ > $(FLOW_REPORTS)/synth_units.txt
 	cat $(FLOW_REPORTS)/synth_units.txt
+
+# ----------------------------------------------------------------------------
+# Port activity
+# ----------------------------------------------------------------------------
+# Placement and repair price the power of the workload case by the ports'
+# activity in a simulation of the RTL
+ACTIVITY_CASE := workload
+ACTIVITY_VCD  := $(BUILD)/$(ACTIVITY_CASE)_ports.vcd
+
+$(ACTIVITY_VCD): $(call stamp,$(RTL_FILES) tb/d2d_tb.sv $(wildcard tests/cases/$(ACTIVITY_CASE)/*.hex))
+	$(call run_port_activity,$@,$(ACTIVITY_CASE),$(FLOW_REPORTS)/$(ACTIVITY_CASE)_ports.log)
 
 # ----------------------------------------------------------------------------
 # Floorplan to placement
