@@ -89,8 +89,9 @@ proc split_by_location {items limit {span 1e12}} {
 }
 
 # Groups by neighbourhood: an SRAM's own pins, the capture band of an
-# SRAM, or the open core, so that no group straddles a macro
-proc split_by_place {items limit {span 1e12}} {
+# SRAM, or the open core, so that no group straddles a macro. Each
+# neighbourhood is split by the given procedure.
+proc split_by_place {items limit {span 1e12} {split split_by_location}} {
     set places [dict create]
     foreach item $items {
         set inst [[lindex $item 0] getInst]
@@ -105,7 +106,37 @@ proc split_by_place {items limit {span 1e12}} {
     }
     set groups {}
     dict for {place members} $places {
-        lappend groups {*}[split_by_location $members $limit $span]
+        lappend groups {*}[$split $members $limit $span]
+    }
+    return $groups
+}
+
+# Groups of at most $limit items {object x y}, each within $span of
+# half-perimeter, filled in turn along rows of half that height, snaking
+# from row to row, so that most groups are full
+proc pack_by_location {items limit span} {
+    set band [expr {max(1, $span / 2)}]
+    set keyed {}
+    foreach item $items {
+        set row [expr {[lindex $item 2] / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -[lindex $item 1] : [lindex $item 1]}] $item]
+    }
+    set groups {}
+    set group {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set next [concat $group [list [lindex $entry 2]]]
+        set xs [lmap item $next {lindex $item 1}]
+        set ys [lmap item $next {lindex $item 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] && ([llength $next] > $limit || $width + $height > $span)} {
+            lappend groups $group
+            set next [list [lindex $entry 2]]
+        }
+        set group $next
+    }
+    if {[llength $group]} {
+        lappend groups $group
     }
     return $groups
 }
@@ -177,9 +208,11 @@ foreach inst [$block getInsts] {
         set second_stage $inst
     }
 }
+# A chain may also end on the second stage, whose output gate then sits
+# on the same net, so the bypass is the multiplexer among its loads
 set bypass ""
 foreach iterm [[[$second_stage findITerm Q] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+    if {![$iterm isOutputSignal] && [string match $bypass_master [[[$iterm getInst] getMaster] getName]]} {
         set bypass [$iterm getInst]
     }
 }
@@ -244,8 +277,41 @@ while {[llength $level_items] > 1} {
 }
 [lindex $level_items 0 0] connect $reset_net
 lappend tree_nets $reset_net
+
+# Scan successor of the second stage
+# The chain was stitched before the synchronizer moved, so the next scan
+# flop can stand across the block. A buffer beside the stage takes that
+# wire, and the stage itself drives only the multiplexer and the buffer.
+set stage_net [[$second_stage findITerm Q] getNet]
+set scan_loads {}
+foreach iterm [$stage_net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $bypass} continue
+    lappend scan_loads $iterm
+}
+if {[llength $scan_loads]} {
+    set scan_buffer [place_new $reset_scan_buffer reset_scan_buffer $reset_x $reset_y]
+    set scan_net [odb::dbNet_create $block reset_scan_0]
+    foreach iterm $scan_loads {
+        $iterm disconnect
+        $iterm connect $scan_net
+    }
+    [$scan_buffer findITerm A] connect $stage_net
+    [$scan_buffer findITerm X] connect $scan_net
+}
+puts "reset tree: [llength $scan_loads] scan loads of the second stage moved behind a buffer"
 global_connect
 detailed_placement
+
+# Repair moves cells along late paths, and had drawn the multiplexer and
+# the scan buffer up to 240 um away from the second stage, so the head of
+# the tree is locked where it was legalized.
+set reset_head [list $first_stage $second_stage $bypass [lindex $tree_insts end]]
+if {[llength $scan_loads]} {
+    lappend reset_head $scan_buffer
+}
+foreach inst $reset_head {
+    $inst setPlacementStatus LOCKED
+}
 
 # The upper levels run for hundreds of microns beside busy signal wires,
 # and a glitch there would reset registers, so they are routed at double
@@ -336,7 +402,7 @@ set tie_names {}
 dict for {master pins} $tie_pins {
     set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
     set longest 0.0
-    set groups [split_by_place $pins $tie_fanout_max [expr {round($tie_span_max * $dbu)}]]
+    set groups [split_by_place $pins $tie_fanout_max [expr {round($tie_span_max * $dbu)}] pack_by_location]
     foreach group $groups {
         lassign [centroid $group] x y
         set tie [place_new $master "tie_cell_${tie_count}" $x $y]
@@ -370,11 +436,6 @@ foreach {inst_name net_name} $tie_names {
     set_dont_touch [get_nets $net_name]
 }
 
-# The synchronizer, whose first stage takes a tied input, is kept from
-# repair from here on, like the rest of the reset tree
-foreach inst [list $first_stage $second_stage $bypass] {
-    set_dont_touch [get_cells [$inst getName]]
-}
 puts "tie cells: $tie_buffers buffers of the tie trees removed, $tie_count tie cells placed"
 
 # ----------------------------------------------------------------------------
@@ -424,6 +485,104 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 puts "port buffers: $port_cells cells at their pins"
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# The scan enable reaches every flip-flop and clock gate, about 23,700
+# pins. Left to the design rule repair, its fanout tree took some 4,800
+# buffers where groups of eight need about 3,400, so it is built here from
+# the leaves up like the reset tree and held against repair. It switches
+# only in test, and shift mode gives it most of a 40 ns cycle.
+set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_net [[output_iterm $scan_port_buffer] getNet]
+lassign [flatten_tree $scan_net] all_scan_pins scan_removed
+set scan_pins {}
+set unit_gate_pins {}
+foreach pin $all_scan_pins {
+    if {[lindex $pin 3]} {
+        error "scan enable tree: [[[lindex $pin 0] getInst] getName] takes the inverted enable"
+    }
+    set unit_gate 0
+    foreach pattern $unit_gate_patterns {
+        if {[string match $pattern [[[lindex $pin 0] getInst] getName]]} {
+            set unit_gate 1
+        }
+    }
+    if {$unit_gate} {
+        lappend unit_gate_pins $pin
+    } else {
+        lappend scan_pins $pin
+    }
+}
+
+set level_items $scan_pins
+set level 0
+set scan_insts {}
+set scan_nets {}
+while {[llength $level_items] > $scan_branch_fanout} {
+    if {$level == 0} {
+        set groups [split_by_place $level_items $scan_leaf_fanout [expr {round($scan_leaf_span_max * $dbu)}]]
+    } else {
+        set groups [split_by_location $level_items $scan_branch_fanout]
+    }
+    set master [lindex $scan_tree_buffers [expr {min($level, [llength $scan_tree_buffers] - 1)}]]
+    set next_items {}
+    set index 0
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set buffer [place_new $master "scan_enable_buffer_${level}_${index}" $x $y]
+        if {$level == 0} {
+            join_band $buffer $group
+        }
+        set net [odb::dbNet_create $block "scan_enable_${level}_${index}"]
+        [$buffer findITerm X] connect $net
+        foreach item $group {
+            [lindex $item 0] connect $net
+        }
+        lappend next_items [list [$buffer findITerm A] $x $y]
+        lappend scan_insts $buffer
+        lappend scan_nets $net
+        incr index
+    }
+    puts [format "scan enable tree: level %d, %4d %s driving %5d loads" $level [llength $groups] $master [llength $level_items]]
+    set level_items $next_items
+    incr level
+}
+
+# The last level hangs on a root buffer beside the port's own cell
+set port_box [$scan_port_buffer getBBox]
+set root [place_new $scan_root_buffer scan_enable_root [$port_box xMin] [$port_box yMin]]
+set root_net [odb::dbNet_create $block scan_enable_root]
+[$root findITerm X] connect $root_net
+foreach item $level_items {
+    [lindex $item 0] connect $root_net
+}
+[$root findITerm A] connect $scan_net
+lappend scan_insts $root
+lappend scan_nets $root_net
+
+# The unit gates hang on the port's own net, which repair buffers once
+# the tree stage has put them beside their registers
+foreach pin $unit_gate_pins {
+    [lindex $pin 0] connect $scan_net
+}
+global_connect
+detailed_placement
+foreach inst $scan_insts {
+    set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $scan_nets {
+    set_dont_touch [get_nets [$net getName]]
+}
+puts "scan enable tree: [llength $scan_pins] pins, [llength $unit_gate_pins] unit gates left to repair, $scan_removed buffers removed"
+
+# The synchronizer, whose first stage takes a tied input, is kept from
+# repair from here on, like the rest of the reset tree. Its scan enable
+# pins were moved onto the tree above first.
+foreach inst [list $first_stage $second_stage $bypass] {
+    set_dont_touch [get_cells [$inst getName]]
+}
 
 # ----------------------------------------------------------------------------
 # Design rules

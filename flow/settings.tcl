@@ -96,6 +96,7 @@ set clock_gate_master   sg13g2_slgcp_1
 set scan_out_gate       sg13g2_and2_1
 set synchronizer_first  {*u_reset_sync*first_stage*}
 set synchronizer_second {*u_reset_sync*second_stage*}
+set bypass_master       sg13g2_mux2_*
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -138,9 +139,26 @@ set reset_leaf_span_max 150.0
 set reset_branch_fanout 4
 set reset_tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set reset_root_buffer   sg13g2_buf_16
+set reset_scan_buffer   sg13g2_buf_2
 set reset_spaced_level  2
 set reset_repeater      sg13g2_buf_8
 set reset_repeater_gap  400.0
+
+# Unit gates of the RTL, on the root of the clock tree. The tree stage
+# moves them to their registers, so the scan enable tree leaves them out.
+set unit_gate_patterns {
+    *unit_gate.gate_cell
+    *step_gate.gate_cell
+    *ring.head_gate.gate_cell
+    *ring.ring_?_gate.gate_cell
+}
+
+# Planned scan enable tree
+set scan_leaf_fanout    8
+set scan_leaf_span_max  100.0
+set scan_branch_fanout  8
+set scan_tree_buffers   {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_root_buffer    sg13g2_buf_16
 
 # Global-route capacity kept back, read by placement and routing alike
 set layer_adjustment {
@@ -156,14 +174,6 @@ set layer_adjustment {
 set clock_fanout_max    8
 set clock_buffer_space  800
 set hold_margin         0.1
-
-# Unit gates of the RTL, on the root of the tree
-set unit_gate_patterns {
-    *unit_gate.gate_cell
-    *step_gate.gate_cell
-    *ring.head_gate.gate_cell
-    *ring.ring_?_gate.gate_cell
-}
 
 # SRAM clock tap
 set sram_clock_buffer   sg13g2_buf_8
