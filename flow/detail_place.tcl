@@ -553,7 +553,7 @@ while {[llength $level_items] > $scan_branch_fanout} {
 # The last level hangs on a root buffer beside the port's own cell
 set port_box [$scan_port_buffer getBBox]
 set root [place_new $scan_root_buffer scan_enable_root [$port_box xMin] [$port_box yMin]]
-set root_net [odb::dbNet_create $block scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_top]
 [$root findITerm X] connect $root_net
 foreach item $level_items {
     [lindex $item 0] connect $root_net
