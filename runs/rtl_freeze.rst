@@ -46,7 +46,7 @@ Word sum registered      The four-lane sum of absolute differences and the
                          ``sum_segment``) and accumulated a cycle later. The
                          band end and the limit update follow a cycle later
                          to match.
-Limit multiply split    The 12x8 multiply and the compare with the floor
+Limit multiply split     The 12x8 multiply and the compare with the floor
                          left 0.059 ns. The MAD times each nibble of the
                          gain is now registered (``partial_low``,
                          ``partial_high``), their scaled and saturated sum a
@@ -61,7 +61,7 @@ Limit multiply split    The 12x8 multiply and the compare with the floor
                          ``operand_gain`` to ``limit_scaled`` on one
                          placement, 42 cells deep.
 Fitter point signs       ``point_negative`` is a packed word a line
-packed                   (``logic [2:0] point_negative [2]``) in place of an
+                         (``logic [2:0] point_negative [2]``) in place of an
                          unpacked 1-bit ``[2][3]`` array.
 ======================== ====================================================
 
@@ -188,3 +188,51 @@ at release 1.0 (``42cc755``), so the RTL is still that of ``8d11a72``, and
 the clean rebuild of release 1.1 synthesized the same netlist (MD5
 ``a18dce8f``). The unit clock check added to the bench (block
 specification, section 9) reads the RTL and does not change it.
+
+7 Release 1.2
+-------------
+
+Release 1.2 changes the RTL to cut full-load power, at the causes that run
+record "Full-load power of release 1.1 by cause" gives (sections 2 and 6).
+No change alters a value at an output or at a register's use: a register
+that now keeps its value in place of loading it again holds the same
+value, and an input held at zero by an AND is read only while the AND is
+open. The changes are listed in the following table.
+
+======================== ==============================================================
+Change                   Registers and reason
+======================== ==============================================================
+Select copies on change  ``line_buffers``: ``stage_first_left``,
+                         ``stage_first_middle``, ``stage_last``, ``stage_source`` and
+                         the test slot selects load only when the new value differs
+                         from the first copy. They loaded the held value on 99% of
+                         edges (section 2).
+Row and coefficients     ``resampler``: ``row_stage`` loads when the row differs; the
+                         coefficient copies load when the phase differs from the one
+                         they hold (``vertical_phase``, ``horizontal_phase``, with a
+                         flag each that reset clears).
+Head bank behind an AND  ``correlator_ring``: ring position 3 and the bank outputs to
+                         the peak fitter read ``head_held``, the head ANDed with a
+                         rotation or ``bank_valid``. Their data inputs had followed the
+                         head in every cycle (7.7 mW, section 2).
+Outer operands held      ``correlator``: the operands of the six outer squares pass the
+                         ``operand_hold`` wrapper, open at edge steps. An AND in the
+                         same module was removed by synthesis, which reads the squares
+                         only at edge steps; the wrapper keeps its border.
+One reference copy       ``correlator``: ``square_pixel`` is gone, and the squares read
+                         ``reference_pixel`` (3.5 mW).
+Alignment in slots       ``resampler``: the word and test pixels wait in seven slots
+                         and the result in three, each written once and read into an
+                         output register at the edge that writes the slot again, seven
+                         or three clocks later, in place of a register per stage (6.9
+                         mW over the stages).
+======================== ==============================================================
+
+The locked bench passed its 12 runs on the changed RTL, and the seven unit
+benches passed. On the release 1.2 layout sign-off's ``rtl`` and
+``equiv`` checks passed (65 of 65 outputs and 19,964 of 21,401 registers'
+next states proved equal to the RTL, the rest matched in 64 random runs of
+20,000 cycles), the records stayed within three lines and 20 cycles with
+one cycle in hand, and the peak fitter within 422 of 450 cycles (run
+record "Release 1.2", sections 2 and 4). Sign-off's mutation check drew
+the same five survivors as on release 1.1.
