@@ -84,6 +84,14 @@ Sign-off, ``42cc755`` final            0.058      0.00       0.052      62      
 Bands, blocks, 1.1    global route     0.126      0.00       0.100      5             n/r   2,685,637     ``placement_blockages.rst``
 Bands, blocks, 1.1    ECO              0.104      0.00       0.045      5             0     2,687,781     ``placement_blockages.rst``
 Sign-off, ``97bfc45`` final            0.102      0.00       0.041      5             0     2,687,781     ``release_1.1.rst``
+Power 1.2, trial E    ECO              0.016      0.00       0.023      4             0     2,712,706     ``power_recovery.rst``
+Power 1.2, trial F    ECO              0.020      0.00       0.061      28            0     2,764,237     ``power_recovery.rst``
+Power 1.2, trial I    ECO              -0.006     -0.01      0.031      18            0     2,709,701     ``power_recovery.rst``
+Power 1.2, trial H    ECO              0.048      0.00       0.067      1             0     2,694,268     ``power_recovery.rst``
+Power 1.2, trial M    ECO              0.021      0.00       0.039      4             0     2,701,772     ``power_recovery.rst``
+Release 1.2 scripts   global route     0.008      0.00       0.100      13            n/r   2,704,559     ``release_1.2.rst``
+Release 1.2 scripts   ECO              0.074      0.00       0.053      13            0     2,706,109     ``release_1.2.rst``
+Sign-off, ``18e012a`` final            0.071      0.00       0.051      13            0     2,706,109     ``release_1.2.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -120,7 +128,11 @@ the release runs. ``placement_blockages.rst`` records the placement changes
 of release 1.1 around the SRAMs and their effect on legalizing, the read
 clock branches and the tie nets, ``sram_wells.rst`` the cause of the wells
 markers with the test layout of ``tests/wells``, and ``release_1.1.rst`` the
-release runs of that layout.
+release runs of that layout. ``power_breakdown.rst`` splits release 1.1's
+full-load power by cause, ``power_recovery.rst`` records the fixes and
+attempts of release 1.2 with the routed layouts that ``make power``
+measured, whose rows hold the flow's own figures, and ``release_1.2.rst``
+the release runs of that layout.
 
 3 Continuous integration
 ------------------------
@@ -152,11 +164,11 @@ proved equal to the RTL, and the layout's final DEF equal to release 1.1's
 4 Pictures
 ----------
 
-The pictures are of the release 1.1 layout, from the clean clone of
-``97bfc45`` (run record "Release 1.1"). ``layout.png`` is the routed
+The pictures are of the release 1.2 layout, from the clean clone of
+``18e012a`` (run record "Release 1.2"). ``layout.png`` is the routed
 layout that ``make final`` draws (``build/flow/final.png``), scaled to half
 its size with ImageMagick (``convert -resize 50%``). ``placement.png`` is
 the placement by unit that ``make placement-picture
 PLACEMENT_DEF=build/flow/final.def`` draws. ``congestion.png`` is the
-global route's overflow map (``build/flow/routed_overflow.png``): its 5
-tracks of overflow sit at four SRAM corners.
+global route's overflow map (``build/flow/routed_overflow.png``): its 13
+tracks of overflow sit by the channel mouths of the reference SRAM stack.
