@@ -60,14 +60,16 @@ SRAMs (block specification, section 10.3).
 
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per net. The figures in the following table are taken from the sign-off
-run of release 1.1 on the layout of commit ``97bfc45`` (run record
-"Release 1.1", section 2).
+run of release 1.2 on the layout of commit ``18e012a`` (run record
+"Release 1.2", section 2), and the power at full load from ``make power``
+on the same layout.
 
 =============================== ==================== ===============================
-Item                            Limit                Measured, release 1.1
+Item                            Limit                Measured, release 1.2
 =============================== ==================== ===============================
-Static IR drop, each supply     3% (36 mV)           0.29% (3.4 mV) on VSS, 0.25% on VDD
-Power, typical corner           none                 277.7 mW, 52.0 mW in the SRAMs
+Static IR drop, each supply     3% (36 mV)           0.25% (3.1 mV) on VDD, 0.22% on VSS
+Power, typical corner, sign-off none                 251.2 mW, 52.0 mW in the SRAMs
+Power at full load, with delays none                 255.0 mW of cells, 51.8 mW in the SRAMs
 =============================== ==================== ===============================
 
 Sign-off limits a chip's drop to 5% of the supply by default. Within that
@@ -94,26 +96,26 @@ Derate of cells and nets        5% early and late
 
 The block's own clock tree gives the insertion delays and skews in the
 following table, as minimum, mean and maximum latency from ``clk``. They
-were measured with ``make clock-figures`` on the layout of release 1.1
-(run record "Release 1.1"), and the block specification, section 9, gives
+were measured with ``make clock-figures`` on the layout of release 1.2
+(run record "Release 1.2"), and the block specification, section 9, gives
 them by group with their causes.
 
 ======================== ====== ===================== ========= ===================== =========
 Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ======================== ====== ===================== ========= ===================== =========
-All registers            21,411 1.991, 2.085, 2.384   0.393     0.885, 0.946, 1.060   0.175
-Port registers           178    2.018, 2.126, 2.300   0.282     0.904, 0.964, 1.033   0.129
-SRAM clocks              11     1.741, 1.804, 1.863   0.122     0.792, 0.834, 0.866   0.074
+All registers            21,140 1.955, 2.049, 2.376   0.421     0.856, 0.941, 1.089   0.233
+Port registers           178    1.996, 2.081, 2.305   0.309     0.919, 0.954, 1.051   0.132
+SRAM clocks              11     1.737, 1.778, 1.836   0.100     0.813, 0.833, 0.857   0.044
 ======================== ====== ===================== ========= ===================== =========
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore treat the block's
-mean insertion delay (2.078 ns slow, 0.944 ns fast, the mean that the
+mean insertion delay (2.039 ns slow, 0.936 ns fast, the mean that the
 release's sign-off run took for the port budgets) as the latency of
 ``clk``, as the Liberty views do. Sign-off found the port
-registers within 0.225 ns of each other at the slow corner (0.110 ns on
-release 1.0), against its limit of 0.5 ns. The SRAM clocks are fed about
-0.28 ns ahead of the registers on purpose, and sign-off's clock skew
+registers within 0.268 ns of each other at the slow corner (0.225 ns on
+release 1.1), against its limit of 0.5 ns. The SRAM clocks are fed about
+0.27 ns ahead of the registers on purpose, and sign-off's clock skew
 leaves them out.
 
 5 Timing at the boundary
@@ -257,13 +259,19 @@ to 4.
 11 Open items
 =============
 
-The items that are open on the layout of release 1.1 (commit ``97bfc45``,
-run record "Release 1.1") are given in the following table with their
+The items that are open on the layout of release 1.2 (commit ``18e012a``,
+run record "Release 1.2") are given in the following table with their
 figures.
 
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
+Full-load power     255.0 mW by ``make power`` against the       a further cut of the correlator's glitch
+                    target of 254 mW (282.5 mW on release 1.1).  power, which no attempt made within the
+                    Idle and partial load meet theirs            area target
+Area and buffers    2,706,109 um2 and 25,855 layout buffers,     fewer hold and setup buffers, or an
+                    above release 1.1's 2,687,781 um2 and        isolation of the head bank with fewer
+                    23,996                                       gates
 Mutation check      25 of 30 caught (26 needed) in the recording a proof limit that lets the sign-off
                     run, open under its ``tool:`` row, and the   tool's proofs end in every run
                     same in the release run, which fails it
@@ -298,7 +306,8 @@ Density rules       not run by sign-off. The kit's density deck  the chip's meta
 
 The kit's extra DRC rules, which whole sign-off runs leave out at this
 size, passed with no marker counted in a drc-only run on the release 1.1
-layout (run record "Release 1.1", section 5).
+layout (run record "Release 1.1", section 5). They were not run on the
+release 1.2 layout (run record "Release 1.2", section 5).
 
 Release 1.1 closed three items of release 1.0: the registers' clock pins
 now spread over 0.393 ns at the slow corner (1.228 ns), no tie net is
@@ -311,8 +320,9 @@ A gate-level simulation of the block with the SDF of the layout reports
 hold violations at the SRAMs' inputs: the kit's SRAM model keeps a fixed
 hold limit of 1.0 ns, which the SDF does not replace. Against the kit's
 Liberty every SRAM input meets hold with at least 0.134 ns to spare at the
-typical corner (run record "Release 1.1", section 4). An integrator's
-simulation will show the same reports.
+typical corner (run record "Release 1.1", section 4). On release 1.2 the
+full-load simulation of ``make power`` gave 84,107 such reports. An
+integrator's simulation will show the same reports.
 
 The pin, supply and scan chain tables and the clock figures come from the
 release layout. The tables are regenerated from a layout with ``make

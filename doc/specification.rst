@@ -316,7 +316,7 @@ The clock tree of the release layout gives the insertion delays in the
 following table. They were measured with ``make clock-figures`` in the
 functional mode at the slow and the fast corner, each in a session of its
 own with the parasitics of the hand-off views, on the layout of release
-1.1 (run record "Release 1.1"). The latency of a clock pin is taken midway
+1.2 (run record "Release 1.2"). The latency of a clock pin is taken midway
 between its early and its late arrival, as sign-off takes it, and is given
 as minimum, mean and maximum. Port registers capture the stream inputs and
 ``defect_ready`` or drive the defect outputs.
@@ -324,54 +324,75 @@ as minimum, mean and maximum. Port registers capture the stream inputs and
 ========================== ====== ===================== ========= ===================== =========
 Clock pins                 Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ========================== ====== ===================== ========= ===================== =========
-SRAM clocks (``A_CLK``)    11     1.741, 1.804, 1.863   0.122     0.792, 0.834, 0.866   0.074
-Port registers             178    2.018, 2.126, 2.300   0.282     0.904, 0.964, 1.033   0.129
-Other registers            21,233 1.991, 2.085, 2.384   0.393     0.885, 0.946, 1.060   0.175
-SRAM read capture          528    2.042, 2.124, 2.184   0.143     0.901, 0.961, 1.005   0.104
-Delayed by the ECO         128    2.123, 2.226, 2.359   0.236     0.953, 0.993, 1.060   0.107
-Not delayed by the ECO     21,283 1.991, 2.084, 2.384   0.393     0.885, 0.946, 1.033   0.148
-All registers              21,411 1.991, 2.085, 2.384   0.393     0.885, 0.946, 1.060   0.175
+SRAM clocks (``A_CLK``)    11     1.737, 1.778, 1.836   0.100     0.813, 0.833, 0.857   0.044
+Port registers             178    1.996, 2.081, 2.305   0.309     0.919, 0.954, 1.051   0.132
+Other registers            20,962 1.955, 2.049, 2.376   0.421     0.856, 0.941, 1.089   0.233
+SRAM read capture          528    2.064, 2.147, 2.244   0.180     0.936, 0.997, 1.054   0.118
+Delayed by the ECO         71     2.117, 2.219, 2.376   0.260     0.945, 1.004, 1.089   0.145
+Not delayed by the ECO     21,069 1.955, 2.049, 2.321   0.366     0.856, 0.941, 1.054   0.197
+All registers              21,140 1.955, 2.049, 2.376   0.421     0.856, 0.941, 1.089   0.233
 ========================== ====== ===================== ========= ===================== =========
 
-The SRAM clock pins lead the mean register by 0.281 ns at the slow corner,
+The SRAM clock pins lead the mean register by 0.271 ns at the slow corner,
 against the designed advance of 0.3 ns (``sram_clock_advance`` in the
-layout settings), and the read capture registers by 0.320 ns. At the fast
-corner the lead is 0.112 ns, because the SRAM taps are fitted at the slow
+layout settings), and the read capture registers by 0.369 ns. At the fast
+corner the lead is 0.108 ns, because the SRAM taps are fitted at the slow
 corner and every delay shrinks.
 
-The synchronized reset reaches the last of its 1,563 reset pins 5.610 ns
-after the clock edge at ``clk`` at the slow corner (2.481 ns at the fast
-corner), with 2.335 ns of recovery slack to that pin. The second
-synchronizer stage is clocked at 2.066 ns (2.169 ns late), so 3.44 ns pass
-from its clock pin to the last reset pin: 0.95 ns in the stage itself,
-which drives 0.146 pF to the scan bypass multiplexer, and 2.49 ns through
-that multiplexer and the planned reset tree of five buffer levels. ``rst_n`` reaches its three
-loads (both synchronizer stages and the scan bypass multiplexer) by
-3.322 ns (1.472 ns at the fast corner) through seven repeaters, the first
-at the pin. Its input delay counts from the mean clock arrival, so about
+The synchronized reset reaches the last of its 1,682 reset pins 4.642 ns
+after the clock edge at ``clk`` at the slow corner (2.110 ns at the fast
+corner), with 3.300 ns of recovery slack to that pin and at least 3.224 ns
+to any pin of the tree. The second synchronizer stage is clocked at
+2.085 ns (2.189 ns late), so 2.45 ns pass from its clock pin to the last
+reset pin: 0.38 ns in the stage itself, which drives only the scan bypass
+multiplexer and a buffer for its scan successor beside it (0.014 pF), and
+2.07 ns through that multiplexer and the planned reset tree of six buffer
+levels. The stage, the multiplexer, that buffer and the tree's root are
+locked where placement legalized them. In release 1.1 the stage drove its
+scan successor across the block itself (0.146 pF, 0.95 ns) and the last
+pin was reached at 5.610 ns. ``rst_n`` reaches its three loads (both
+synchronizer stages and the scan bypass multiplexer) by 3.417 ns (1.524 ns
+at the fast corner) through eight repeaters, the first at the pin. Its input delay counts from the mean clock arrival, so about
 1.1 ns of this is wire and buffers from the pin, against the bound of 6 ns.
 
 Sign-off reports as clock skew the spread between the earliest and the
 latest register clock pin, each latency taken midway as above, at the mode
 and corner where it is largest. It leaves out the SRAM clock pins and the
 clock gates, so the designed SRAM advance is not part of it. On the
-release 1.1 layout the registers spread by 0.393 ns in the views'
-parasitics (sign-off: 0.408 ns), against 1.228 ns on release 1.0, 0.658 ns
+release 1.2 layout the registers spread by 0.421 ns in the views'
+parasitics (sign-off: 0.429 ns), against 0.393 ns on release 1.1 (sign-off:
+0.408 ns), 1.228 ns on release 1.0, 0.658 ns
 on the layout of commit ``2db8a73`` and 0.999 ns on the closing layout of
 commit ``485c590``. In release 1.0 the latest pins were read capture
 registers of ``reference_slot[5]`` (up to 3.216 ns), whose gated branch
 had been built as four levels of small inverters across the SRAM stack.
 In release 1.1 every read gate stands beside its capture band, and the read
 capture registers lie within 0.143 ns of each other and inside the spread
-of the other registers. The ECO delays the clock of 128 registers through
-one buffer each to give their logic more time (100 on release 1.0). The
-port registers lie within 0.282 ns of each other at the slow corner.
+of the other registers (0.180 ns on release 1.2). The ECO delays the clock
+of 71 registers through one buffer each to give their logic more time (128
+on release 1.1). The port registers lie within 0.309 ns of each other at
+the slow corner.
 
 Clock gating is in two levels. Unit gates cut the clock of a unit or of a
 correlator segment bank that has no work. Below them, every pipeline and state
 register has a valid-qualified enable that synthesis turns into leaf gates.
 The ``clock_gate`` wrapper instantiates ``sg13g2_slgcp_1`` with ``scan_en``
 as its test enable. At least 95% of flip-flops sit behind a gate.
+
+A data input that changes costs a scan flip-flop about as much energy as a
+clock edge, so the gates are backed by the following rules at full load.
+
+- Copies of a select, a row or a coefficient set, which change at line,
+  segment or band edges, load only when the new value differs from the
+  first copy (line buffer selects, resampler row and coefficients).
+- Registers that load once per segment or band read their data through an
+  AND with their load condition, so their inputs stay still in between:
+  ring position 3 and the peak fitter's holding registers read the head
+  bank through one such AND, opened by a rotation or ``bank_valid``, and
+  the correlator's outer squares take their operands through the
+  ``operand_hold`` wrapper, opened at edge steps.
+- The resampler's step and result alignment waits in slots that are
+  written once and read once, not in a register per stage.
 
 Outside scan, the unit clocks are off over the stretches in the following
 table, counted in rising edges of ``clk``. The drain takes 800 cycles
@@ -483,6 +504,11 @@ Unit                    Cells    Area (um2)
 top and ``reset_sync``  198      1,675
 Total                   130,320  2,128,064
 ======================= ======== ================
+
+The RTL of release 1.2 synthesizes to 133,599 cells and 2,186,862 um2
+(release 1.1: 131,652 cells), among them 60,615 in the correlator and
+37,393 in the resampler, and about 1,500 AND gates of the head bank's
+isolation at the top level.
 
 The eleven SRAMs add 779,349 um2. At 63% starting utilization the core is
 ``(2,128,064 + 779,349) / 0.63 = 4.61 mm2``, laid out as 3,038.4 um by
