@@ -9,94 +9,111 @@ fit, resamples the reference with a bicubic filter, and reports test pixels
 whose difference exceeds adaptive limits as 64-bit defect records. Eleven
 256x48 SRAMs hold the line buffers.
 
-![d2d release 1.1, placement by unit](runs/placement.png)
+![d2d release 1.2, placement by unit](runs/placement.png)
 
 ## Status
 
-Release 1.1 is the layout of commit `97bfc45`, built on a newly installed
-machine from a clean clone of that commit with an empty build folder (final
-DEF MD5 `c2bdc1a1`, equal to the working build's on the earlier machine).
-Its recording run (`make signoff SIGNOFF_FLAGS=--record`) ended in SIGNOFF
-OPEN: 28 checks pass, among them slack in both modes at every corner,
-clocks, electrical rules, DRC (main rules), LVS, IR drop, power, routing,
-antennas, equivalence, gate simulation, the RTL register match, crossings,
-coverage and the bench, and only `mutants` is open (25 of 30 caught against
-26) under the one row of `signoff/pending`, a `tool:` row: the check's
-proofs run under a CPU limit that cuts off the proof that would set mutant
-0 aside in some runs and not in others. Its release run (`signoff run
-signoff/d2d.toml --release`) on the same database ended in **SIGNOFF
-FAIL**, with `mutants` the only check failed: a release run lets nothing
-stay open, and the check drew the same 25 of 30 with the same proof cut
-off. Every other check passed, `record` among them with every figure equal
-to the recorded one. Release 1.1 is therefore not signed off: it stands at
-SIGNOFF OPEN with only the `tool:` row open, as release 1.0's recording run
-did (release 1.0's release run passed because that proof ended in time).
-Both runs had `HOME` set to an empty folder. Every own check passed on the
-same database (`make checks`, `make power`, `make check-views`).
-`runs/release_1.1.rst` gives the runs, and the routed layout is in
-`runs/layout.png`.
+Release 1.2 is the layout of commit `18e012a`, built from a clean clone of
+that commit with an empty build folder (final DEF MD5 `9e77762a`, equal to
+the working build's). It cuts the full-load power of release 1.1 at the
+same 160 MHz, in the same outline, with the same constraints, limits and
+function. Its recording run (`make signoff SIGNOFF_FLAGS=--record`) ended
+in SIGNOFF OPEN: 28 checks pass, among them slack in both modes at every
+corner (setup +0.071 ns, hold +0.051 ns), clocks, electrical rules, DRC
+(main rules), LVS, IR drop, power, routing, antennas, equivalence, gate
+simulation, the RTL register match, crossings, coverage and the bench, and
+only `mutants` is open (25 of 30 caught against 26) under the one row of
+`signoff/pending`, a `tool:` row, with the same survivors as in releases
+1.0 and 1.1. Its release run (`signoff run signoff/d2d.toml --release`) on
+the same database ended in **SIGNOFF FAIL**, with `mutants` the only check
+failed, since a release run lets nothing stay open; `record` passed with
+every figure equal to the recorded one. Every own check passed on the same database (`make
+checks`, `make power`, `make check-views`). Release 1.2 is therefore not
+signed off, like release 1.1. `runs/release_1.2.rst` gives the runs, and
+the routed layout is in `runs/layout.png`.
 
-A drc-only run with the kit's extra DRC rules, alone on the machine on the
-same database, passed with no marker counted (862 rules, 1 hour 56
-minutes).
+Against its own targets release 1.2 cuts the full-load power by 9.8% to
+255.0 mW, 0.95 mW short of the 254 mW asked for, with idle and partial
+load both lower than in release 1.1. Its standard-cell area (+0.68%) and
+its count of layout buffers (+1,859) stay above release 1.1's. These three
+items are open.
 
-Release 1.1 closes these items of release 1.0, in the same outline and with
-the same RTL: the registers' clock pins spread over 0.393 ns at the slow
-corner (1.228 ns), the read capture registers within 0.143 ns of each other
-and inside the spread of the rest; no tie net is longer than 100 um (69
-were, the longest 417 um; now the longest is 97.5 um); hard blockages
-keep global placement off the SRAMs and their halos (142 cells still land
-over the SRAMs, against 259), and the first legalizing moves cells by
-299,237 um in all and 141.9 um at most (1,071,950 and 815.2 um). Setup
-slack is +0.102 ns (+0.058 ns) and hold slack +0.041 ns (+0.052 ns).
+The power work followed a breakdown of release 1.1's 282.5 mW by cause
+(`runs/power_breakdown.rst`): registers that loaded the value they held,
+registers whose data inputs followed the correlator's head bank in every
+cycle, a duplicate copy of the reference pixels, a per-stage alignment
+pipeline in the resampler, and placement and repair that priced no power.
+The fixes and the attempts that were left out are in
+`runs/power_recovery.rst`, and the RTL changes in `runs/rtl_freeze.rst`
+(section 7). The reset tree is now driven by a synchronizer stage that sees
+only its multiplexer and a scan buffer beside it, so its last pin is
+reached at 4.642 ns at the slow corner (5.610 ns) with 3.300 ns of
+recovery slack (2.335 ns).
 
-Open on release 1.1:
+Open on release 1.2:
 
-- the mutation check's `tool:` row, as above. Survivor 6 (the fitter's
-  unit clock held on) is caught by the bench's new unit clock check, which
-  the mutation check cannot build;
-- sign-off's wells run still writes 1,552 `NW.b1` markers inside the 8
-  SRAMs that stand back to back, which it does not count. They come from
-  the black-box layout that sign-off checks, which keeps the SRAMs' NWell
-  without their taps; the kit's wells deck on the block's own GDS with the
-  kit's SRAM layouts writes none (`runs/sram_wells.rst`, with the test
-  layout of `tests/wells`);
-- density: not run in sign-off; run by hand, every metal is under its
-  global minimum (Metal5 7.9%, TopMetal2 0%), since the block has no fill;
+- full-load power 255.0 mW against 254 mW, after the attempts of
+  `runs/power_recovery.rst`; what is left is mostly glitching in the
+  correlator's squarers and accumulators;
+- standard-cell area 2,706,109 um2 and 25,855 layout buffers, above release
+  1.1's 2,687,781 um2 and 23,996: the RTL's isolation gates and more hold
+  repair outweigh the scan enable tree and the tie cells that were meant to
+  win them back;
+- the mutation check's `tool:` row, as above;
+- sign-off's wells run still writes `NW.b1` markers inside the SRAMs that
+  stand back to back, from its black-box layout (`runs/sram_wells.rst`);
+- density: not run in sign-off, and every metal fell short of its minimum
+  by hand on release 1.1, since the block has no fill;
+- the kit's extra DRC rules were not run on this layout (they passed on
+  release 1.1), nor the hand runs of the wells, antenna and density decks;
 - a gate-level simulation with the layout's SDF reports hold violations at
-  the SRAMs, which are the kit's SRAM model judging against its fixed 1.0
-  ns limit (every SRAM input meets the Liberty's hold with at least
-  0.134 ns at the typical corner).
+  the SRAMs, which are the kit's SRAM model judging against its fixed
+  1.0 ns limit;
+- 6 tie nets are longer than 100 um (the longest 137.1 um), where release
+  1.1 had none.
 
 The integration notes, section 11, list them.
 
-Release 1.0 is the layout of commit `42cc755` (SIGNOFF PASS in its release
-run, setup +0.058 ns, hold +0.052 ns; `runs/release_1.0.rst`). It stays
-buildable: in a clean clone, `git checkout 42cc755 && make final` rebuilds
-its layout (final DEF MD5 `d00a34f1`), and `make signoff` there runs its
-sign-off.
+## Releases
 
-The figures below come from the release 1.1 runs unless another source is
-named.
+| Release | Commit | Rebuild | Record |
+|---|---|---|---|
+| 1.2 | `18e012a` | `git checkout 18e012a && make final` (final DEF `9e77762a`); later commits change only records | `runs/release_1.2.rst` |
+| 1.1 | `97bfc45` | `git checkout 97bfc45 && make final` (final DEF `c2bdc1a1`) | `runs/release_1.1.rst` |
+| 1.0 | `42cc755` | `git checkout 42cc755 && make final` (final DEF `d00a34f1`) | `runs/release_1.0.rst` |
 
-| Target (statement of work) | Measured | Source |
+In each, `make signoff` runs that release's sign-off. Release 1.0's release
+run passed (SIGNOFF PASS); release 1.1 stood at SIGNOFF OPEN with only the
+mutation check's `tool:` row open, and its release run failed on that check
+alone.
+
+## Targets
+
+The figures below come from the release 1.2 runs, with release 1.1's in
+brackets where they differ, unless another source is named.
+
+| Target | Measured | Source |
 |---|---|---|
-| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.102 ns (func, slow); shift met by +14.22 ns or more | `runs/release_1.1.rst` |
-| Hold at the fast corner, 0.05 ns uncertainty | hold +0.041 ns | `runs/release_1.1.rst` |
-| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.225 ns (limit 0.5) | `runs/release_1.1.rst` |
+| Full-load standard-cell power at most 254 mW by `make power` (10% below release 1.1) | **255.0 mW, missed by 0.95 mW** (282.5); sign-off's power figure 251.2 mW (277.7) | `runs/power_recovery.rst` |
+| Idle power not above release 1.1's and at most 15% of full load | 8.857 mW (9.361), 3.5% | `make power` on the release layout |
+| Partial load not above release 1.1's and at most 55% of full load | 90.179 mW (103.140), 35.4% | `make power` on the release layout |
+| At least 95% of flops behind clock gates | 99.78% (21,093 of 21,140) | `make power` on the release layout |
+| Standard-cell area not above release 1.1's | **2,706,109 um2, above by 0.68%** (2,687,781) | flow report, `runs/release_1.2.rst` |
+| Layout buffers not above release 1.1's | **25,855, above by 1,859** (23,996), of them 7,312 in the clock tree and 3,617 in the scan enable tree | `make power-breakdown` |
+| 160 MHz, slow corner, 5% OCV, 0.19 ns setup uncertainty | setup +0.071 ns (+0.102); shift met by +14.34 ns or more | sign-off |
+| Hold at the fast corner, 0.05 ns uncertainty | hold +0.051 ns (+0.041) | sign-off |
+| Port budgets 2.8 ns in, 3.1 ns out, scan 10 ns | met, port register skew 0.268 ns (0.225; limit 0.5) | sign-off |
+| Reset tree driven from a stage sized for its load | last reset pin at 4.642 ns slow (5.610), recovery slack 3.300 ns to it (2.335), at least 3.224 ns to any pin of the tree | `make clock-figures`, specification 9 |
 | Throughput 640 Mpixel/s per stream | 640 Mpixel/s | bench run `workload` |
 | Record latency at most 3 lines + 20 cycles | worst 1,553 cycles at half rate, 784 at full rate, 1 cycle in hand at worst | own check on the release layout |
-| Peak fitter within 450 cycles | worst 422 cycles | `peak_fitter` unit bench |
-| About 105,000 cells | 131,652 synthesized cells and 11 SRAMs | `runs/release_1.1.rst` |
-| Outline near 2:1, long edge south, 63% starting utilization | 3,083.04 x 1,561.14 um die (4,813,057 um2, limit 4,814,000), 74.0% final | `runs/release_1.1.rst`, specification 11 |
+| Peak fitter within 450 cycles | worst 422 cycles | own check on the release layout |
+| About 105,000 cells | 133,599 synthesized cells (131,652) and 11 SRAMs | synthesis report |
+| Outline near 2:1, long edge south, 63% starting utilization | 3,083.04 x 1,561.14 um die (4,813,057 um2, limit 4,814,000), 74.4% final | sign-off, specification 11 |
 | Pins south in lane order, clock, reset and scan west | met | `runs/floorplan_check.rst`, `doc/pin_table.rst` |
-| Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | `runs/release_1.1.rst` |
-| Full scan, 16 chains, clock gating | 16 chains of 1,338 to 1,339 flops shift correctly (4,125 bits compared) | own check on the release layout |
-| At least 95% of flops behind clock gates | 99.78% (21,364 of 21,411) | `make power` on the release layout |
-| Idle power at most 15% of full load | 3.3% (9.361 of 282.505 mW of cells, with the layout's delays) | `make power`, `runs/release_1.1.rst` |
-| Partial load at most 55% of full load | 36.5% (103.140 mW) | `make power`, `runs/release_1.1.rst` |
-| Static IR drop at most 3% per rail | 0.28% (3.42 mV) on VSS, 0.25% on VDD | `runs/release_1.1.rst` |
-| DRC and LVS clean | DRC (main rules in the whole runs, extra rules in a drc-only run) and LVS pass; density fails by hand for lack of fill | `runs/release_1.1.rst` |
+| Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | sign-off |
+| Full scan, 16 chains, clock gating | 16 chains of 1,321 to 1,322 flops shift correctly (4,124 bits compared) | own check on the release layout |
+| Static IR drop at most 3% per rail | 0.25% (3.05 mV) on VDD, 0.22% (2.62 mV) on VSS | sign-off |
+| DRC and LVS clean | DRC (main rules) and LVS pass in the whole run; the kit's extra rules were not run on this layout; density fails by hand for lack of fill (release 1.1) | `runs/release_1.2.rst` |
 | No control output unknown after reset | met in RTL and netlist, `scan_out` included | own check on the release layout |
 
 ## Building and testing
@@ -126,7 +143,9 @@ and reset arrival by group), `make checks` (the project's own checks, among them
 runs the kit's wells deck on two of its SRAMs back to back at the layout's
 gap; `tests/wells/README.txt` gives its options), `make power` (power reports
 at idle, partial and full load from the layout's extraction and simulated
-activity), `make timing-agreement` (the flow's slack against a sign-off
+activity), `make power-breakdown` (the full-load power of the last `make
+power` run by register group, arithmetic block, layout buffer and clock tree
+level), `make timing-agreement` (the flow's slack against a sign-off
 run's), `make datasheet-tables` (the pin, supply and scan chain tables of
 the integration notes),
 `make placement-picture` (the placement by unit of a final DEF),
