@@ -161,6 +161,25 @@ run PARTIAL as intended, ``mutants`` open under its ``tool:`` row (25 of
 proved equal to the RTL, and the layout's final DEF equal to release 1.1's
 (MD5 ``c2bdc1a1``).
 
+``.ci/run`` ran in a clean clone of commit ``18e012a``, the release 1.2
+layout, with an empty build folder and ``HOME`` set to an empty folder,
+beside the release run of section 2 of run record "Release 1.2". It
+**failed** after 1,887 s (31 minutes) at its last step, ``make equiv``: the
+router's equivalence job of the final netlist against the RTL ended
+INCONCLUSIVE after 804 s, with 3,421 registers that it could pair with
+none of the RTL's, the first of them the resampler's new alignment output
+registers (``word_out``, ``test_out``, ``resampled_out``). Two variants of
+the job by hand, with the reset named (``rst_n`` held low for two cycles)
+in the replace mode and in the reset mode, ended the same way after about
+1,000 s. Every other step passed: the floorplan and flow checks, the early
+sign-off run PARTIAL as intended, ``mutants`` open under its ``tool:`` row
+(25 of 30), all seven unit benches and 41 model tests, and the layout's
+final DEF equal to release 1.2's (MD5 ``9e77762a``). Sign-off's own
+``rtl`` and ``equiv`` checks, which prove the synthesized netlist against
+the RTL and the final netlist against the synthesized one, passed on the
+same layout. The cause was not found; the item is open, and ``make ci``
+fails until it is closed.
+
 4 Pictures
 ----------
 

@@ -203,8 +203,12 @@ In the same clean clone, on the same database:
   wells deck on the block's GDS, the stricter antenna deck, the density
   deck and ``checks/sram_hold.tcl``. ``make check-wells`` ran in ``make
   checks`` (section 4).
-- ``.ci/run`` on a clean clone of the release records (run record "Runs",
-  section 3, says what ran).
+- ``make equiv``, the router's equivalence job of the final netlist
+  against the RTL, ended INCONCLUSIVE (3,421 registers without a partner,
+  the resampler's alignment output registers first), so ``.ci/run`` on
+  ``18e012a`` failed at its last step after every other step passed (run
+  record "Runs", section 3). Sign-off's ``rtl`` and ``equiv`` checks
+  passed. The cause was not found.
 - Still open, as in release 1.1: the mutation check's ``tool:`` row, the
   wells markers of sign-off's black-box layout, density for lack of fill,
   and the SRAM model's hold reports (84,107 at full load).

@@ -59,6 +59,11 @@ Open on release 1.2:
   1.1's 2,687,781 um2 and 23,996: the RTL's isolation gates and more hold
   repair outweigh the scan enable tree and the tie cells that were meant to
   win them back;
+- `make equiv`, the router's equivalence job of the final netlist against
+  the RTL, ends INCONCLUSIVE on release 1.2 (3,421 registers without a
+  partner, the resampler's new alignment output registers first), so
+  `make ci` fails at its last step; sign-off's `rtl` and `equiv` checks,
+  which prove the same through the synthesized netlist, pass;
 - the mutation check's `tool:` row, as above;
 - sign-off's wells run still writes `NW.b1` markers inside the SRAMs that
   stand back to back, from its black-box layout (`runs/sram_wells.rst`);
