@@ -367,11 +367,19 @@ module resampler (
         end
     end
 
+    // The indices never pass the last slot, and a read past it would take
+    // the last slot, so that no read leaves the arrays.
+    logic [2:0] step_read;
+    logic [1:0] result_read;
+
+    assign step_read   = (step_index > 3'(STEP_SLOTS - 1)) ? 3'(STEP_SLOTS - 1) : step_index;
+    assign result_read = (result_index > 2'(RESULT_SLOTS - 1)) ? 2'(RESULT_SLOTS - 1) : result_index;
+
     always_ff @(posedge unit_clock) begin
         if (stage_valid[STAGES-1]) begin
-            word_out      <= word_slot[step_index];
-            test_out      <= test_slot[step_index];
-            resampled_out <= result_slot[result_index];
+            word_out      <= word_slot[step_read];
+            test_out      <= test_slot[step_read];
+            resampled_out <= result_slot[result_read];
         end
     end
 

@@ -226,6 +226,15 @@ Alignment in slots       ``resampler``: the word and test pixels wait in seven s
                          output register at the edge that writes the slot again, seven
                          or three clocks later, in place of a register per stage (6.9
                          mW over the stages).
+Slot reads held          ``resampler``: the slots are read through indices held to the
+                         last slot (``step_read``, ``result_read``). The slot counters
+                         never pass it, but a read past the end of an array is x in
+                         simulation and any value in a netlist, and the equivalence
+                         check of the first release 1.2 layout (``make equiv``) found
+                         no relation between the output registers and ended
+                         INCONCLUSIVE, 3,421 registers without a partner. With the
+                         reads held the synthesized netlist was proved equal to the RTL
+                         in 49 s.
 ======================== ==============================================================
 
 The locked bench passed its 12 runs on the changed RTL, and the seven unit
