@@ -54,8 +54,12 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # Leaf clock gates from register enables; the scan enable is joined to
-# their test enables at scan insertion.
-set_clock_gating -cells sg13g2_slgcp_1
+# their test enables at scan insertion. Left to its own choice, synthesis
+# gave each gate about five registers, and the layout's tree still put two
+# inverters behind nearly every one of the 2,460 gates (run record
+# "Full-load power of release 1.1 by cause", section 5). Up to 32 registers
+# now share a gate, and the tree behind it is built to their load.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 32
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
