@@ -156,7 +156,11 @@ while {$rounds < $eco_rounds && [misses_margins]} {
 # clock slew then breaks the limit at the typical corner, which this flow
 # does not time. A leaf net whose driver faces every one of its registers
 # across a macro, with more than clock_leaf_wire_max of wire, gets a buffer
-# among the registers, whose clock then comes later by that buffer.
+# among the registers, whose clock then comes later by that buffer. Where
+# the tree put a far register into the same leaf, the registers are taken
+# in groups that lie within clock_leaf_group of each group's first one, and
+# each group gets a buffer of its own, so that none is left at the end of
+# the long wire.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -208,21 +212,50 @@ foreach inst [$block getInsts] {
         incr across [across_macro $driver $load]
     }
     if {$across < [llength $loads]} continue
-    set centre [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-    dict set long_leaves [$net getName] [list [format %.0f [microns [$wire getLength]]] \
-        [microns [lindex $centre 0]] [microns [lindex $centre 1]]]
+    dict set long_leaves [$net getName] [format %.0f [microns [$wire getLength]]]
+}
+
+# Loads of a leaf in groups: each group is a list of its first load's
+# centre and its pins
+proc leaf_groups {net_name} {
+    set groups {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+        lassign [centre_of [sta::sta_to_db_pin $pin]] x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] first_x first_y pins
+            if {abs($x - $first_x) + abs($y - $first_y) <= $::clock_leaf_group * $::dbu} {
+                lset groups $index [list $first_x $first_y [concat $pins [list $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $pin]]
+        }
+    }
+    return $groups
 }
 
 set leaf_buffers 0
 if {[dict size $long_leaves] > 0} {
     reroute {
-        dict for {name leaf} $long_leaves {
-            lassign $leaf length x y
-            set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
-            set index [incr leaf_buffers]
-            insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -location [list $x $y] \
-                -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
-            puts "eco: $name, $length um, [llength $loads] loads behind clock_leaf_buffer_$index"
+        dict for {name length} $long_leaves {
+            foreach group [leaf_groups $name] {
+                set pins [lindex $group 2]
+                set x 0
+                set y 0
+                foreach pin $pins {
+                    lassign [centre_of [sta::sta_to_db_pin $pin]] pin_x pin_y
+                    incr x $pin_x
+                    incr y $pin_y
+                }
+                set location [list [microns [expr {$x / [llength $pins]}]] [microns [expr {$y / [llength $pins]}]]]
+                set index [incr leaf_buffers]
+                insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins -location $location \
+                    -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
+                puts "eco: $name, $length um, [llength $pins] loads behind clock_leaf_buffer_$index"
+            }
         }
         detailed_placement
     }

@@ -218,6 +218,7 @@ set skew_passes         2
 set skew_buffer_reach   150.0
 set clock_leaf_wire_max 400.0
 set clock_leaf_buffer   sg13g2_buf_8
+set clock_leaf_group    150.0
 
 # SRAM pins whose gate area the kit's abstract gives on Metal3 alone, though
 # the pins lie on Metal2: the router's antenna check counts no Metal2 on
