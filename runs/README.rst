@@ -89,9 +89,17 @@ Power 1.2, trial F    ECO              0.020      0.00       0.061      28      
 Power 1.2, trial I    ECO              -0.006     -0.01      0.031      18            0     2,709,701     ``power_recovery.rst``
 Power 1.2, trial H    ECO              0.048      0.00       0.067      1             0     2,694,268     ``power_recovery.rst``
 Power 1.2, trial M    ECO              0.021      0.00       0.039      4             0     2,701,772     ``power_recovery.rst``
-Release 1.2 scripts   global route     0.008      0.00       0.100      13            n/r   2,704,559     ``release_1.2.rst``
-Release 1.2 scripts   ECO              0.074      0.00       0.053      13            0     2,706,109     ``release_1.2.rst``
+First 1.2 layout      global route     0.008      0.00       0.100      13            n/r   2,704,559     ``release_1.2.rst``
+First 1.2 layout      ECO              0.074      0.00       0.053      13            0     2,706,109     ``release_1.2.rst``
 Sign-off, ``18e012a`` final            0.071      0.00       0.051      13            0     2,706,109     ``release_1.2.rst``
+Trial T, gates direct clock tree       -0.414     -84.21     0.058      n/r           n/r   2,789,010     ``power_recovery.rst``
+Trial U, held reads   global route     -0.102     -0.10      0.100      1             n/r   2,695,556     ``power_recovery.rst``
+Trial U, held reads   ECO              -0.025     -0.02      0.048      1             0     2,697,220     ``power_recovery.rst``
+Trial V, 32-bit gates global route     -0.124     -0.12      0.100      28            n/r   2,656,053     ``power_recovery.rst``
+Trial V, 32-bit gates ECO              0.046      0.00       0.050      28            0     2,656,922     ``power_recovery.rst``
+Sign-off, trial V     final            0.021      0.00       0.048      28            0     2,656,922     ``power_recovery.rst``
+Trial W, leaf groups  ECO              0.046      0.00       0.052      28            0     2,657,040     ``power_recovery.rst``
+Sign-off, trial W     final            0.021      0.00       0.055      28            0     2,657,040     ``power_recovery.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to

@@ -6,13 +6,21 @@ Full-load power cut for release 1.2
 ===================================
 
 Release 1.1 drew 282.5 mW of standard-cell power at full load. Release 1.2
-draws 255.0 mW in the same outline, at the same frequency, with the same
-constraints and function, 9.8% less. The target of 254 mW (10% less) was
-missed by 0.95 mW; a trial layout of the same RTL reached 253.3 mW. The
-fixes follow the causes of run record "Full-load power of release 1.1 by
-cause" (section 6), and each was judged on a placed layout with the own
-power check first and then with ``make power`` on a routed layout. This
-record lists what was tried, what each fix gained and what was left.
+draws 248.5 mW in the same outline, at the same frequency, with the same
+constraints and function, 12.0% less, which meets the target of 254 mW
+(10% less). The fixes follow the causes of run record "Full-load power of
+release 1.1 by cause" (sections 5 and 6), and each was judged on a placed
+layout with the own power check first, or on the tree stage, and then with
+``make power`` on a routed layout. This record lists what was tried, what
+each fix gained and what was left.
+
+A first layout of release 1.2 (commit ``18e012a``) drew 254.952 mW and
+missed the target by 0.95 mW, and its final netlist could not be proved
+equal to the RTL by ``make equiv`` (run record "Release 1.2", section 6).
+The release layout adds two changes to it: the resampler's slot reads held
+inside their arrays, which closes the equivalence job (its power was not
+measured apart), and leaf clock gates of up to 32 registers in synthesis, which cuts
+the clock tree (section 1).
 
 1 Fixes taken
 -------------
@@ -36,6 +44,10 @@ Alignment in slots       Eight stages of word, test pixel and result registers  
                          loaded in every cycle
 Power pricing            Placement and repair sized and buffered for timing and   6.0
                          area alone
+Gates of up to 32        Synthesis gave each leaf gate about five registers, and  6.4
+                         the tree put two inverters behind nearly every one of
+                         the 2,460 gates (run record "Full-load power of release
+                         1.1 by cause", section 5)
 ======================== ======================================================== =========
 
 The RTL gains are the power of the registers concerned at full load on the
@@ -44,15 +56,27 @@ so they leave out the logic and clock tree behind each change; the AND of
 the head bank itself adds about 1,500 cells. The gain of the power pricing
 is that of two routed layouts of the same RTL with and without it (trials
 H and I below, 257.4 and 263.4 mW), which also differed by 15,000 um2 of
-cell area in its favour. By OpenSTA's groups the registers fell from 126.2
-to 105.4 mW, the clock network from 44.9 to 39.7 mW and the logic from
-111.4 to 109.9 mW.
+cell area in its favour. By OpenSTA's groups, from release 1.1 to the
+release layout, the registers fell from 126.2 to 105.5 mW, the clock
+network from 44.9 to 35.0 mW and the logic from 111.4 to 108.0 mW (105.4,
+39.7 and 109.9 mW on the first release 1.2 layout).
+
+The gain of the larger gates is that of the first release 1.2 layout
+against the release layout, whose RTL differs only in the held slot reads
+(``make power`` on both, section 3). With ``-max_bits 32`` synthesis made
+1,564 clock gates in place of 2,460, the layout's clock tree took 6,090
+buffers and inverters in place of 7,312, and the clock network fell from
+39.7 to 35.0 mW and the cell area by 49,069 um2. The ECO then split the long clock leaves
+that the larger gated groups left into groups of registers within 150 um,
+one buffer each, since one register 500 um from the seven others of its
+leaf had a clock slew of 204 ps at the typical corner against the limit of
+150 ps (trials V and W, section 3).
 
 The planned scan enable tree, the packed tie cells and the locked head of
 the reset tree change no switching power. The first two were meant to win
-back the area and the buffers that the RTL changes added: the scan enable
-tree takes 3,617 buffers where repair had built about 4,400, and 3,587 tie
-cells serve where 4,911 did.
+back the area and the buffers that the RTL changes added: on the release
+layout the scan enable tree takes 3,473 buffers where repair had built
+about 4,400, and 3,616 tie cells serve where 4,911 did.
 
 2 Attempts not taken
 --------------------
@@ -76,6 +100,12 @@ No repair in placement   Global placement without its repair passes: cell area  
 Small gates unbuffered   Gated nets of up to six registers driven by their gate   Breaks the clock slew limit
                          alone: clock slew up to 1.6 ns where a gate stood far
                          from its registers
+Close gates unbuffered   Trial T: the 1,401 gates whose registers lay within 60   Trees built apart are not
+                         um moved to their registers' middle and drove them       balanced: 8,596 hold buffers,
+                         alone, the other gated nets named to the tree builder:   setup -0.414 ns, area
+                         largest clock slew 186 ps, but each named net got a      +83,000 um2 at the tree
+                         tree of its own, about 180 ps deep, unbalanced against   stage; stopped there
+                         the rest
 Faster head adders       A synthesis bound of 3.5 ns into the head bank: area     Area; the late paths are the
                          +69,000 um2, paths 4.4 ns over the bound, set by the     select
                          rotation select's fanout
@@ -91,7 +121,10 @@ the release layout. Trial E has the copies, the head AND and the outer
 squares' first form, with power pricing; F is E with synthesis' power
 weight; I adds the single reference copy to E's RTL, without power
 pricing, and H is I with it; M adds the outer squares' wrapper and the
-alignment slots to H's RTL.
+alignment slots to H's RTL. The first release 1.2 layout is that of
+``18e012a``. Trial V adds the held slot reads and the gates of up to 32
+registers to it, and W is V with the ECO's clock leaves split into groups,
+which the clean build of the release commit repeats to the same final DEF.
 
 ============ ========== ========== ================ ==========
 Layout       Full (mW)  Idle (mW)  Cell area (um2)  Setup (ns)
@@ -102,15 +135,21 @@ Trial F      261.883    10.866     2,764,237        +0.020
 Trial I      263.389    9.207      2,709,701        -0.006
 Trial H      257.364    8.826      2,694,268        +0.048
 Trial M      253.297    8.677      2,701,772        +0.021
-Release 1.2  254.952    8.857      2,706,109        +0.074
+First 1.2    254.952    8.857      2,706,109        +0.074
+Trial V      248.521    7.285      2,656,922        +0.046
+Release 1.2  248.503    7.285      2,657,040        +0.046
 ============ ========== ========== ================ ==========
 
-The trial at 253.3 mW priced power with the port activity of the release
+Trial M at 253.3 mW priced power with the port activity of the release
 1.1 RTL; the release flow takes it from the RTL that it builds, and added
 the scan enable tree, the tie packing and the reset head. Those changes
-switch no power, so the 1.7 mW between the two layouts is a difference of
-placement and repair rather than of function. Partial load was 90.2 mW
-(35.4% of full load) on the release layout, against 103.1 mW.
+switch no power, so the 1.7 mW between M and the first release 1.2 layout
+is a difference of placement and repair rather than of function. Partial
+load was 90.2 mW (35.4% of full load) on the first release 1.2 layout,
+85.3 mW on trial V and 85.3 mW (34.3%) on the release layout,
+against 103.1 mW on release 1.1. A trial U with the held slot reads alone
+(the gates of the first layout) reached the ECO with setup -0.025 ns and
+2,697,220 um2 of cells; its power was not measured.
 
 The first form of the outer squares' isolation, an AND in the correlator
 itself, changed nothing: synthesis removed it, since the squares are read
@@ -119,19 +158,17 @@ only at edge steps. The ``operand_hold`` wrapper keeps its border.
 4 Not done
 ----------
 
-- 254 mW was missed by 0.95 mW on the release layout. What limits the
-  figure is left in the logic: the correlator's logic takes 64.2 mW, and
-  on release 1.1 it toggled 1.82 times as often with the layout's delays
-  as without them; the head bank's data inputs glitch too (17.0 mW for
-  1,515 flip-flops, against 8.5 mW without delays on release 1.1). The
-  attempts at the glitches (faster head adders, synthesis with a power
-  weight) cost area beyond the target and were left out.
-- The layout buffers (25,855 against 23,996) and the cell area
-  (2,706,109 against 2,687,781 um2) stay above release 1.1's. The RTL
-  changes add about 1,500 AND gates and their enable's buffer tree (319
-  buffers), and hold repair adds 2,263 buffers against 1,350.
+- What limits the full-load figure now is left in the logic: the
+  correlator's logic takes about 64 mW, and on release 1.1 it toggled 1.82
+  times as often with the layout's delays as without them; the head bank's
+  data inputs glitch too (16.9 mW for 1,515 flip-flops, against 8.5 mW
+  without delays on release 1.1). The attempts at the glitches (faster
+  head adders, synthesis with a power weight) cost area and were left out.
 - The line buffer window (13.8 mW) and the correlator's pair registers
-  (13.1 mW) load new pixels in every cycle; a rotating window, which would
+  (12.5 mW) load new pixels in every cycle; a rotating window, which would
   load a third of the window per step, was not tried.
+- Setup slack is lower than in release 1.1 (+0.021 ns at sign-off against
+  +0.102 ns): the larger gates sit deeper in the tree, which raised the
+  mean register latency at the tree stage from 1.968 to 2.195 ns.
 - The release layout's power was measured once, with the power run of the
   clean clone; the other rows are working builds.
