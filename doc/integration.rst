@@ -60,21 +60,21 @@ SRAMs (block specification, section 10.3).
 
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per net. The figures in the following table are taken from the sign-off
-run of release 1.2 on the layout of commit ``18e012a`` (run record
+run of release 1.2 on the layout of commit ``9d216ba`` (run record
 "Release 1.2", section 2), and the power at full load from ``make power``
 on the same layout.
 
 =============================== ==================== ===============================
 Item                            Limit                Measured, release 1.2
 =============================== ==================== ===============================
-Static IR drop, each supply     3% (36 mV)           0.25% (3.1 mV) on VDD, 0.22% on VSS
-Power, typical corner, sign-off none                 251.2 mW, 52.0 mW in the SRAMs
-Power at full load, with delays none                 255.0 mW of cells, 51.8 mW in the SRAMs
+Static IR drop, each supply     3% (36 mV)           0.22% (2.7 mV) on VDD, 0.22% on VSS
+Power, typical corner, sign-off none                 246.1 mW, 52.1 mW in the SRAMs
+Power at full load, with delays none                 248.5 mW of cells, 51.9 mW in the SRAMs
 =============================== ==================== ===============================
 
 Sign-off limits a chip's drop to 5% of the supply by default. Within that
 limit the chip's grid from its pads to the block's straps has 2% by the
-block's allotment, or up to 4.64% against the measured drop, because the
+block's allotment, or up to 4.78% against the measured drop, because the
 two drops add.
 
 4 Clock
@@ -103,19 +103,19 @@ them by group with their causes.
 ======================== ====== ===================== ========= ===================== =========
 Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ======================== ====== ===================== ========= ===================== =========
-All registers            21,140 1.955, 2.049, 2.376   0.421     0.856, 0.941, 1.089   0.233
-Port registers           178    1.996, 2.081, 2.305   0.309     0.919, 0.954, 1.051   0.132
-SRAM clocks              11     1.737, 1.778, 1.836   0.100     0.813, 0.833, 0.857   0.044
+All registers            21,140 2.166, 2.282, 2.570   0.404     0.946, 1.037, 1.169   0.223
+Port registers           178    2.226, 2.296, 2.509   0.284     0.986, 1.018, 1.093   0.106
+SRAM clocks              11     1.887, 1.948, 2.030   0.144     0.851, 0.888, 0.919   0.068
 ======================== ====== ===================== ========= ===================== =========
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore treat the block's
-mean insertion delay (2.039 ns slow, 0.936 ns fast, the mean that the
+mean insertion delay (2.272 ns slow, 1.034 ns fast, the mean that the
 release's sign-off run took for the port budgets) as the latency of
 ``clk``, as the Liberty views do. Sign-off found the port
-registers within 0.268 ns of each other at the slow corner (0.225 ns on
+registers within 0.242 ns of each other at the slow corner (0.225 ns on
 release 1.1), against its limit of 0.5 ns. The SRAM clocks are fed about
-0.27 ns ahead of the registers on purpose, and sign-off's clock skew
+0.33 ns ahead of the registers on purpose, and sign-off's clock skew
 leaves them out.
 
 5 Timing at the boundary
@@ -259,19 +259,21 @@ to 4.
 11 Open items
 =============
 
-The items that are open on the layout of release 1.2 (commit ``18e012a``,
+The items that are open on the layout of release 1.2 (commit ``9d216ba``,
 run record "Release 1.2") are given in the following table with their
 figures.
 
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
-Full-load power     255.0 mW by ``make power`` against the       a further cut of the correlator's glitch
-                    target of 254 mW (282.5 mW on release 1.1).  power, which no attempt made within the
-                    Idle and partial load meet theirs            area target
-Area and buffers    2,706,109 um2 and 25,855 layout buffers,     fewer hold and setup buffers, or an
-                    above release 1.1's 2,687,781 um2 and        isolation of the head bank with fewer
-                    23,996                                       gates
+RTL register match  sign-off's ``rtl`` check fails: 5,702 of     finding what the check cannot pair in the
+                    17,518 registers' next states reported       release layout; the first release 1.2
+                    different, with 3,623 registers of the RTL   layout passed it
+                    and 3,622 of the netlist without a partner.
+                    The project's equivalence job proves the
+                    final netlist equal to the RTL, and
+                    sign-off's ``equiv`` proves it equal to the
+                    synthesized netlist
 Mutation check      25 of 30 caught (26 needed) in the recording a proof limit that lets the sign-off
                     run, open under its ``tool:`` row, and the   tool's proofs end in every run
                     same in the release run, which fails it
@@ -294,20 +296,19 @@ Wells markers       1,552 ``NW.b1`` markers in sign-off's wells  sign-off keepin
                     deck on the block's own GDS with the kit's
                     SRAM layouts writes no marker
 Density rules       not run by sign-off. The kit's density deck  the chip's metal fill over the block, and
-                    run by hand on the block's GDS: Activ 35.5%  a density run on the chip's GDS after it
-                    and GatPoly 18.7% meet their limits; every
+                    run by hand on the block's GDS: Activ 35.4%  a density run on the chip's GDS after it
+                    and GatPoly 18.8% meet their limits; every
                     metal is under its global minimum (Metal1
-                    32.7%, Metal2 15.7%, Metal3 20.2%, Metal4
-                    15.9%, Metal5 7.9% against 35%; TopMetal1
+                    32.5%, Metal2 16.0%, Metal3 20.1%, Metal4
+                    16.4%, Metal5 8.1% against 35%; TopMetal1
                     5.7% and TopMetal2 0% against 25%), and 69
                     windows of 800 um miss the Metal2 to Metal5
                     coverage. The block has no fill of its own
 =================== ============================================ ==========================================
 
 The kit's extra DRC rules, which whole sign-off runs leave out at this
-size, passed with no marker counted in a drc-only run on the release 1.1
-layout (run record "Release 1.1", section 5). They were not run on the
-release 1.2 layout (run record "Release 1.2", section 5).
+size, passed with no marker counted in a drc-only run on the release 1.2 layout (run
+record "Release 1.2", section 5), as on release 1.1.
 
 Release 1.1 closed three items of release 1.0: the registers' clock pins
 now spread over 0.393 ns at the slow corner (1.228 ns), no tie net is
@@ -316,12 +317,19 @@ the longest 97.5 um), and global placement no longer leaves the SRAM
 capture logic to be moved hundreds of micrometres by legalizing. It found
 the cause of the wells markers, which stay open as above.
 
+Release 1.2 met its power, area and buffer targets (248.5 mW at full load
+against 254 mW, 2,657,040 um2 of cells and 23,436 layout buffers against
+release 1.1's 2,687,781 um2 and 23,996), and its longest tie net is
+95.3 um. Its final netlist is proved equal to the RTL by the project's
+equivalence job as well as by sign-off.
+
 A gate-level simulation of the block with the SDF of the layout reports
 hold violations at the SRAMs' inputs: the kit's SRAM model keeps a fixed
 hold limit of 1.0 ns, which the SDF does not replace. Against the kit's
 Liberty every SRAM input meets hold with at least 0.134 ns to spare at the
-typical corner (run record "Release 1.1", section 4). On release 1.2 the
-full-load simulation of ``make power`` gave 84,107 such reports. An
+typical corner (run record "Release 1.1", section 4), and with at least
+0.116 ns on release 1.2 (run record "Release 1.2", section 4), whose
+full-load simulation of ``make power`` gave 166,776 such reports. An
 integrator's simulation will show the same reports.
 
 The pin, supply and scan chain tables and the clock figures come from the

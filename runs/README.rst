@@ -185,17 +185,32 @@ sign-off run PARTIAL as intended, ``mutants`` open under its ``tool:`` row
 final DEF equal to release 1.2's (MD5 ``9e77762a``). Sign-off's own
 ``rtl`` and ``equiv`` checks, which prove the synthesized netlist against
 the RTL and the final netlist against the synthesized one, passed on the
-same layout. The cause was not found; the item is open, and ``make ci``
-fails until it is closed.
+same layout. The cause was then found in the RTL (run record "Release
+1.2", section 6), and the release layout was made anew.
+
+``.ci/run`` ran in a clean clone of commit ``9d216ba``, the release 1.2
+layout, with an empty build folder and ``HOME`` set to an empty folder,
+beside the kit's extra DRC rules on the trial W layout and the release
+clone's build and ``make power``. It passed in 1,027 s (17 minutes): the floorplan
+and flow checks passed, the early sign-off run was PARTIAL as intended,
+``mutants`` open under its ``tool:`` row (25 of 30, the same survivors),
+all seven unit benches and 41 model tests passed, ``make equiv`` proved
+the final netlist equal to the RTL in 39 s (EQUIVALENT), and the layout's
+final DEF was equal to release 1.2's (MD5 ``f62d3d43``). A first start of
+the same run, and of the release clone's build beside it, had stopped when
+the disk filled with the build folders of earlier trials; both were
+started again from empty build folders once those were removed.
 
 4 Pictures
 ----------
 
 The pictures are of the release 1.2 layout, from the clean clone of
-``18e012a`` (run record "Release 1.2"). ``layout.png`` is the routed
+``9d216ba`` (run record "Release 1.2"). ``layout.png`` is the routed
 layout that ``make final`` draws (``build/flow/final.png``), scaled to half
 its size with ImageMagick (``convert -resize 50%``). ``placement.png`` is
 the placement by unit that ``make placement-picture
 PLACEMENT_DEF=build/flow/final.def`` draws. ``congestion.png`` is the
-global route's overflow map (``build/flow/routed_overflow.png``): its 13
-tracks of overflow sit by the channel mouths of the reference SRAM stack.
+global route's overflow map (``build/flow/routed_overflow.png``): its 28
+tracks of overflow sit at the mouths of the channels on the east side of
+the reference SRAM stack and west of ``test_slot[3]``, and detailed routing
+cleared them.
