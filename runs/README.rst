@@ -100,6 +100,9 @@ Trial V, 32-bit gates ECO              0.046      0.00       0.050      28      
 Sign-off, trial V     final            0.021      0.00       0.048      28            0     2,656,922     ``power_recovery.rst``
 Trial W, leaf groups  ECO              0.046      0.00       0.052      28            0     2,657,040     ``power_recovery.rst``
 Sign-off, trial W     final            0.021      0.00       0.055      28            0     2,657,040     ``power_recovery.rst``
+Release 1.2 scripts   global route     -0.124     -0.12      0.100      28            n/r   2,656,053     ``release_1.2.rst``
+Release 1.2 scripts   ECO              0.046      0.00       0.052      28            0     2,657,040     ``release_1.2.rst``
+Sign-off, ``9d216ba`` final            0.021      0.00       0.055      28            0     2,657,040     ``release_1.2.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
