@@ -267,17 +267,17 @@ figures.
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
 RTL register match  sign-off's ``rtl`` check fails: 5,702 of     finding what the check cannot pair in the
-                    17,518 registers' next states reported       release layout; the first release 1.2
-                    different, with 3,623 registers of the RTL   layout passed it
-                    and 3,622 of the netlist without a partner.
+                    17,518 registers' next states reported       release layout, most likely behind the
+                    different, with 3,623 registers of the RTL   larger leaf clock gates; the first release
+                    and 3,622 of the netlist without a partner.  1.2 layout passed it
                     The project's equivalence job proves the
                     final netlist equal to the RTL, and
                     sign-off's ``equiv`` proves it equal to the
                     synthesized netlist
 Mutation check      25 of 30 caught (26 needed) in the recording a proof limit that lets the sign-off
-                    run, open under its ``tool:`` row, and the   tool's proofs end in every run
-                    same in the release run, which fails it
-                    because nothing may be open there. The
+                    runs, open under its ``tool:`` row; a        tool's proofs end in every run
+                    release run fails it because nothing may
+                    be open there (release 1.1). The
                     check's proof that would set mutant 0 aside
                     is cut off by its CPU limit in some runs and
                     not in others. Of the other survivors one is

@@ -158,10 +158,17 @@ measured on it:
   all 12 bench runs on both netlists from four start states;
 - the first release 1.2 layout passed ``rtl`` with the RTL before the held
   slot reads and with the leaf gates of about five registers; the release
-  layout changes both. A run of the check on this layout with the slot
-  reads of the first layout's RTL (``rtl/resampler.sv`` of ``06318b8``,
-  whose reads past the last slot give x, which the check lets match
-  either value) was started to tell the two changes apart.
+  layout changes both. A run of the check alone on this layout with the
+  slot reads of the first layout's RTL (``rtl/resampler.sv`` of
+  ``06318b8``, whose reads past the last slot give x, which the check lets
+  match either value; ``signoff run --only rtl -j 8``) failed the same way
+  after 2,216 s: 5,703 of 17,518 next states reported different, the same
+  3,623 and 3,622 registers without a partner, and the same third read,
+  started 30 minutes in. The held slot reads are therefore not what the
+  check trips on. Of the release's changes to the netlist that leaves the
+  leaf gates of up to 32 registers (the ECO's leaf split adds only clock
+  buffers), which is where the next trial has to look; it was not run in
+  this session.
 
 
 3 Targets of this release
@@ -315,7 +322,9 @@ and 3).
 ---------------------------
 
 - Sign-off's ``rtl`` check fails on the release layout, so the release is
-  not signed off (section 2.1). The cause was not found.
+  not signed off (section 2.1). The held slot reads were ruled out; the
+  larger leaf gates are the change left, and no trial of them against the
+  check was run.
 - The release run was not made, since ``rtl`` failed in both recording
   runs.
 - Still open, as in release 1.1: the mutation check's ``tool:`` row, the
