@@ -25,8 +25,7 @@ registers' next states reported different, with 3,623 registers of the RTL
 read without a partner). The held slot reads were ruled out as its cause
 by a run with the first layout's reads, which failed the same way; the
 larger leaf clock gates are the change left, and were not yet tried
-against the check. The other 27 checks
-pass, among them slack in both modes at every corner (setup +0.021 ns,
+against the check. The other 27 checks pass, among them slack in both modes at every corner (setup +0.021 ns,
 hold +0.055 ns), clocks, electrical rules, DRC (main rules, and the kit's
 extra rules in a drc-only run), LVS, IR drop, power, routing, antennas,
 `equiv` (final netlist against the synthesized one), gate simulation,
@@ -73,8 +72,9 @@ Open on release 1.2:
 - the mutation check's `tool:` row, as above;
 - sign-off's wells run still writes `NW.b1` markers inside the SRAMs that
   stand back to back, from its black-box layout (`runs/sram_wells.rst`);
-- density: not run in sign-off, and every metal fell short of its minimum
-  by hand on release 1.1, since the block has no fill;
+- density: not run in sign-off, and every metal falls short of its
+  minimum in the kit's density deck run by hand on the release layout,
+  since the block has no fill;
 - a gate-level simulation with the layout's SDF reports hold violations at
   the SRAMs, which are the kit's SRAM model judging against its fixed
   1.0 ns limit.
@@ -124,7 +124,7 @@ brackets where they differ, unless another source is named.
 | Metal1 to Metal5 for signals, grid on Metal5 and TopMetal1 | met, no wire above Metal5 | sign-off |
 | Full scan, 16 chains, clock gating | 16 chains of 1,321 to 1,322 flops shift correctly (4,124 bits compared) | own check on the release layout |
 | Static IR drop at most 3% per rail | 0.22% (2.68 mV) on VDD, 0.22% (2.62 mV) on VSS | sign-off |
-| DRC and LVS clean | DRC (main rules) and LVS pass in the whole run, and the kit's extra rules in a drc-only run; density fails by hand for lack of fill (release 1.1) | `runs/release_1.2.rst` |
+| DRC and LVS clean | DRC (main rules) and LVS pass in the whole run, and the kit's extra rules in a drc-only run; density fails by hand for lack of fill | `runs/release_1.2.rst` |
 | No control output unknown after reset | met in RTL and netlist, `scan_out` included | own check on the release layout |
 
 ## Building and testing
