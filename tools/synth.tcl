@@ -57,8 +57,10 @@ set_keep_hierarchy -all -across
 # their test enables at scan insertion. Left to its own choice, synthesis
 # gave each gate about five registers, and the layout's tree still put two
 # inverters behind nearly every one of the 2,460 gates (run record
-# "Full-load power of release 1.1 by cause", section 5). Up to 32 registers
-# now share a gate, and the tree behind it is built to their load.
+# "Full-load power of release 1.1 by cause", section 5). With -max_bits
+# synthesis counts on no tree behind a gate within the limit and gives most
+# gates eight registers, the cells' fanout limit; -max_bits 8, 16 and 32
+# give the same netlist.
 set_clock_gating -cells sg13g2_slgcp_1 -max_bits 32
 
 read_sdc -read_dir /opt/signoff $sdc_file
