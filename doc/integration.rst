@@ -267,9 +267,9 @@ figures.
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
 RTL register match  sign-off's ``rtl`` check fails: 5,702 of     finding what the check cannot pair in the
-                    17,518 registers' next states reported       release layout, most likely behind the
-                    different, with 3,623 registers of the RTL   larger leaf clock gates; the first release
-                    and 3,622 of the netlist without a partner.  1.2 layout passed it
+                    17,518 registers' next states reported       routed netlist; it passes on the same
+                    different, with 3,623 registers of the RTL   netlist after the clock tree stage, and
+                    and 3,622 of the netlist without a partner.  passed on the first release 1.2 layout
                     The project's equivalence job proves the
                     final netlist equal to the RTL, and
                     sign-off's ``equiv`` proves it equal to the

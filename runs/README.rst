@@ -202,7 +202,11 @@ the final netlist equal to the RTL in 39 s (EQUIVALENT), and the layout's
 final DEF was equal to release 1.2's (MD5 ``f62d3d43``). A first start of
 the same run, and of the release clone's build beside it, had stopped when
 the disk filled with the build folders of earlier trials; both were
-started again from empty build folders once those were removed.
+started again from empty build folders once those were removed. On the
+records of release 1.2 (commit ``eb6bf17``) ``.ci/run`` passed again in
+1,005 s with the same results, ``make equiv`` EQUIVALENT in 43 s and the
+same final DEF, beside sign-off ``rtl`` runs of section 2.1 of run record
+"Release 1.2".
 
 4 Pictures
 ----------

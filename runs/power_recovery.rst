@@ -64,7 +64,8 @@ network from 44.9 to 35.0 mW and the logic from 111.4 to 108.0 mW (105.4,
 The gain of the larger gates is that of the first release 1.2 layout
 against the release layout, whose RTL differs only in the held slot reads
 (``make power`` on both, section 3). With ``-max_bits 32`` synthesis made
-1,564 clock gates in place of 2,460, the layout's clock tree took 6,090
+1,564 clock gates in place of 2,460, 1,329 of them clocking eight registers
+(the cells' fanout limit; the limits 8 and 16 give the same netlist), the layout's clock tree took 6,090
 buffers and inverters in place of 7,312, and the clock network fell from
 39.7 to 35.0 mW and the cell area by 49,069 um2. The ECO then split the long clock leaves
 that the larger gated groups left into groups of registers within 150 um,

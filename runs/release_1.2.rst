@@ -43,8 +43,9 @@ an empty folder:
 The sign-off inputs of both runs are the files of ``9d216ba`` with
 ``runs/signoff.csv`` as the second recording run wrote it. The commits
 after ``9d216ba`` change no RTL, constraint, configuration or layout
-script, only records, documents, pictures, that file and the text of the
-pending row.
+script, only records, documents, pictures, that file, the text of the
+pending row and a comment in the synthesis script, with which synthesis
+gives the same netlist (MD5 ``e8645586``).
 
 1 Rebuild
 ---------
@@ -143,13 +144,12 @@ RTL that the check's folder of the first release 1.2 layout also holds
 (``read_verilog-written``, which stops at a syntax error in
 ``rtl/line_ram.sv``, and ``read_slang-written``), the folder holds a third,
 ``read_slang-optimised``, started 46 minutes into the check, whose
-flattened names are those printed. The other items
-passed: the ports, all 65 outputs, and the clocks, resets and macro inputs
+flattened names are those printed. The other items passed: the ports, all 65 outputs, and the clocks, resets and macro inputs
 of all 17,518 registers.
 
-What the failure rests on was not found in this session. The layout is
-not older than its RTL (the same clone built both), and the following was
-measured on it:
+Why the check cannot pair these registers was not found in this session.
+The layout is not older than its RTL (the same clone built both), and the
+following was measured:
 
 - ``make equiv`` proved the final netlist equal to the RTL
   (EQUIVALENT in 39 s, run record "Runs", section 3);
@@ -165,10 +165,29 @@ measured on it:
   after 2,216 s: 5,703 of 17,518 next states reported different, the same
   3,623 and 3,622 registers without a partner, and the same third read,
   started 30 minutes in. The held slot reads are therefore not what the
-  check trips on. Of the release's changes to the netlist that leaves the
-  leaf gates of up to 32 registers (the ECO's leaf split adds only clock
-  buffers), which is where the next trial has to look; it was not run in
-  this session.
+  check trips on;
+- a trial with ``-max_bits 8`` in place of 32 in the synthesis script
+  gave the release's synthesized netlist byte for byte (MD5 ``e8645586``;
+  so does ``-max_bits 16``). Laid out to detailed placement and given to
+  the check as the final netlist (``--only rtl -j 7`` on its placed DEF),
+  it passed: 7 of 7 items in 838 s, with 1,441 of 66,536 compare points
+  resting on random cycles, as on the first layout. A trial U2 with the
+  release RTL and synthesis' own choice of leaf gates passed the same way
+  (836 s).
+
+The check therefore passes on the release's netlist as placed and fails
+on it as routed. Between the two lie the clock tree, timing and hold
+repair, routing and the ECO, whose long clock leaves are now split into
+groups. Two more runs of the check alone narrowed it: on the netlist of the
+release's tree stage (``9_cts.odb`` written as DEF, after the tree and its
+timing and hold repair) it passed, 7 of 7 items in 835 s; on the final
+netlist of trial V, the same layout before the ECO's leaf groups, it
+failed like the release (5,702 of 17,518, after 2,140 s). What trips the
+check therefore comes in between the tree stage and the ECO's end, with
+the global route's repair, detailed routing or the ECO's other changes,
+and not with the leaf groups. The project's equivalence job and sign-off's ``equiv``
+and ``gatesim`` find the final netlist equal to the RTL and to the
+synthesized netlist.
 
 
 3 Targets of this release
@@ -322,9 +341,8 @@ and 3).
 ---------------------------
 
 - Sign-off's ``rtl`` check fails on the release layout, so the release is
-  not signed off (section 2.1). The held slot reads were ruled out; the
-  larger leaf gates are the change left, and no trial of them against the
-  check was run.
+  not signed off (section 2.1). It passes on the same netlist as placed
+  and fails on it as routed, whichever slot reads the RTL has.
 - The release run was not made, since ``rtl`` failed in both recording
   runs.
 - Still open, as in release 1.1: the mutation check's ``tool:`` row, the

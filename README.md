@@ -22,10 +22,9 @@ signed off: its recording runs (`make signoff SIGNOFF_FLAGS=--record`)
 ended in SIGNOFF FAIL**, because sign-off's `rtl` check, the register match
 of the final netlist against the RTL, fails on it (5,702 of 17,518
 registers' next states reported different, with 3,623 registers of the RTL
-read without a partner). The held slot reads were ruled out as its cause
-by a run with the first layout's reads, which failed the same way; the
-larger leaf clock gates are the change left, and were not yet tried
-against the check. The other 27 checks pass, among them slack in both modes at every corner (setup +0.021 ns,
+read without a partner). The check passes on the same netlist as placed
+and after the clock tree stage, and fails on it as routed, with the RTL's
+slot reads held or not; its cause is not yet found. The other 27 checks pass, among them slack in both modes at every corner (setup +0.021 ns,
 hold +0.055 ns), clocks, electrical rules, DRC (main rules, and the kit's
 extra rules in a drc-only run), LVS, IR drop, power, routing, antennas,
 `equiv` (final netlist against the synthesized one), gate simulation,
