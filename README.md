@@ -84,7 +84,7 @@ The integration notes, section 11, list them.
 
 | Release | Commit | Rebuild | Record |
 |---|---|---|---|
-| 1.2 | `9d216ba` | `git checkout 9d216ba && make final` (final DEF `f62d3d43`); later commits change only records | `runs/release_1.2.rst` |
+| 1.2 (not signed off) | `9d216ba` | `git checkout 9d216ba && make final` (final DEF `f62d3d43`); later commits change only records and a comment of the synthesis script, which gives the same netlist | `runs/release_1.2.rst` |
 | 1.1 | `97bfc45` | `git checkout 97bfc45 && make final` (final DEF `c2bdc1a1`) | `runs/release_1.1.rst` |
 | 1.0 | `42cc755` | `git checkout 42cc755 && make final` (final DEF `d00a34f1`) | `runs/release_1.0.rst` |
 
