@@ -166,13 +166,13 @@ following rules:
 * Every line has exactly 256 valid words, and every swath has a whole number
   of 16-line bands and at least two bands (interface specification, section
   4.1).
-* At least 800 cycles separate the last word of a swath from the next swath
-  start, because the block drains its last three rows in that gap.
-  Configuration words go in the same gap (interface specification, section
-  4.2).
-* Within a line, the gap from one valid word to the next is at most three
-  cycles, or the record latency bound of three lines plus 20 cycles does not
-  hold (interface specification, section 8).
+* The gap between the last word of a swath and the next swath start is at
+  least the one that the interface specification, section 4.1, gives,
+  because the block drains its last three rows in that gap. Configuration
+  words go in the same gap (interface specification, section 4.2).
+* Within a line, the gap between words meets the cadence of the interface
+  specification, section 8, or the record latency bound of three lines plus
+  20 cycles does not hold.
 
 8 Defect interface
 ==================

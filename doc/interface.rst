@@ -95,7 +95,8 @@ A reset empties the record FIFO, drops ``defect_valid``, clears
 ``defect_data``, returns both configuration sets to their reset values,
 clears the offsets, abandons any swath in progress without an end-of-swath
 record and sets the swath sequence bit to 0. When ``scan_mode`` is high the
-synchronizer is bypassed and ``rst_n`` acts directly.
+synchronizer is bypassed and ``rst_n`` acts directly, so words are accepted
+from edge 1.
 
 ``scan_out[15:0]`` are low whenever ``scan_mode`` is low, also during and
 after reset. With ``scan_mode`` high each ``scan_out`` shows the last
@@ -109,7 +110,9 @@ shifted in, because the chains end on registers without reset.
 --------------------
 
 A swath is a sequence of lines of exactly 256 valid words. Its first word
-carries ``swath_start`` and ``line_start``, every line's word 0 carries
+carries ``swath_start`` and ``line_start``. A swath start is a valid test word
+with ``test_swath_start`` high that is not a configuration word (section
+4.2). The reference stream alone opens no swath. Every line's word 0 carries
 ``line_start``, and word 255 of the last line carries ``swath_end``. A swath
 holds a whole number of 16-line bands and at least two bands, and at most
 16,384 rows. Valid words may be separated by idle cycles. Inside a swath the
@@ -117,8 +120,9 @@ two streams are word-aligned, so ``test_valid`` equals ``ref_valid`` in every
 cycle and the markers agree.
 
 The receiver must leave at least 800 cycles between the last word of a swath
-and the next swath start. The block uses them to drain its last three rows
-(section 4.4).
+and the next swath start (the next swath start may be sampled 800 edges after
+the edge that samples the last word). The block uses them to drain its last
+three rows (section 4.4).
 
 4.2 Configuration words
 -----------------------
@@ -151,7 +155,8 @@ abandons it at once with STREAM_MISMATCH and a row count of 0.
 Every flag that applies to the offending word is set. A word that is valid on
 one stream only sets STREAM_MISMATCH alone, and the format checks and the
 marker comparison apply only to words that are valid on both streams. The
-error flags are listed in the following table.
+format checks read the test stream's markers. The error flags are listed in
+the following table.
 
 === ==================== ==========================================================
 Bit Name                 Cause
@@ -240,8 +245,9 @@ Bits   Field
 6 Record FIFO and contention
 ============================
 
-Records pass through a 16-entry FIFO. The outcome wherever requests meet on
-the FIFO or the status is fixed as follows:
+Records pass through a 16-entry FIFO and then the output register, which is
+not one of the 16 entries. The outcome wherever requests meet on the FIFO or
+the status is fixed as follows:
 
 * A defect record enters only while at most 14 entries are occupied and no
   end-of-swath record is waiting. Otherwise it is dropped and counted.
@@ -287,5 +293,6 @@ samples reference word ``min(j+1, 255)`` of row ``y + 3``. At full rate and
 at half rate (valid on alternate cycles) this keeps every record within three
 lines plus 20 cycles of its test pixel. The bound holds for any cadence in
 which the gap from word ``j`` to word ``j + 1`` of a line is at most three
-cycles. The block accepts one word per cycle on both streams, which is
+cycles from the edge that samples word ``j`` to the edge that samples word
+``j + 1``. The block accepts one word per cycle on both streams, which is
 640 Mpixel/s per stream at 160 MHz.
