@@ -174,7 +174,7 @@ module line_buffers (
     logic       here_needed;
 
     assign line_start  = word_valid & (word_index == 8'd0);
-    assign swath_first = line_start & (word_row == 14'd0);
+    assign swath_first = line_start & swath_open;
     assign live_word   = word_valid & word_live;
     assign word_last   = word_index == 8'd255;
     assign next_index  = word_index + 8'd1;
@@ -364,7 +364,8 @@ module line_buffers (
     // First words follow the window rows, which move up by one at each line
     // start. Row 6 keeps its word in the drain, where it repeats row Lmax.
     // At a swath start rows 0-5 copy row 6 one cycle later, which keeps
-    // word_row off this wide multiplexer. Step 0 needs them two cycles later.
+    // the swath start decode off this wide multiplexer. Step 0 needs them
+    // two cycles later.
     logic [5:0] swath_started;
 
     always_ff @(posedge unit_clock or negedge reset_n) begin

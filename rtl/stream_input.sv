@@ -130,10 +130,12 @@ module stream_input (
     logic checking;
     logic early_start;
 
-    // Between swaths a word with test_config set is a configuration word,
-    // whatever its markers. After an abandon only a swath start is seen.
-    assign start_word  = test_valid_q && test_swath_start_q && test_line_start_q;
-    assign config_word = test_valid_q && test_config_q && (state == IDLE || state == DRAIN);
+    // Outside a swath a word with test_config set is a configuration word,
+    // whatever its markers. After an abandon its write is suppressed, so
+    // only a swath start is seen. A swath start without line_start opens
+    // its swath and fails the line format check on its first word.
+    assign start_word  = test_valid_q && test_swath_start_q;
+    assign config_word = test_valid_q && test_config_q && (state != SWATH);
     assign opening     = start_word && !config_word && (state != SWATH);
     assign checking    = opening || ((state == SWATH) && (test_valid_q || ref_valid_q));
     assign early_start = opening && (state == DRAIN);
@@ -334,7 +336,7 @@ module stream_input (
     // Outputs
     // ------------------------------------------------------------------------
 
-    assign config_write   = config_word;
+    assign config_write   = config_word && (state != ABANDONED);
     assign config_address = test_data_q[47:40];
     assign config_value   = test_data_q[39:0];
 
