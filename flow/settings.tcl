@@ -206,7 +206,7 @@ set extraction_capacitance_scale {slow 1.12 fast 0.88}
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-set eco_rounds          1
+set eco_rounds          2
 set eco_setup_margin    0.10
 set eco_repair_allowance 0.20
 set eco_slew_upsize     0.40
