@@ -4,9 +4,9 @@
 
 SIGNOFF_CI_OUT := build/signoff/ci
 
-.PHONY: ci ci-function ci-units ci-model ci-equiv
+.PHONY: ci ci-function ci-units ci-long-swath ci-model ci-equiv
 
-ci: ci-function ci-units ci-model ci-flow ci-equiv
+ci: ci-function ci-units ci-long-swath ci-model ci-flow ci-equiv
 
 # Sign-off checks of function, with coverage from the RTL freeze on
 ci-function:
@@ -14,6 +14,10 @@ ci-function:
 
 ci-units:
 	bash tests/run_units.sh
+
+# The 16,384-row swath and its control, outside sign-off's bench
+ci-long-swath:
+	bash tb/run_bench.sh long_swath long_swath_control
 
 ci-model:
 	python3 -m pytest -q tests/model

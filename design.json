@@ -57,7 +57,7 @@
       "+test=edges",
       "+test=backpressure",
       "+test=drain_start,start_at_capture,start_in_drain,start_while_stalled",
-      "+test=protocol",
+      "+test=protocol,start_rules",
       "+test=reset",
       "+test=config"
     ],

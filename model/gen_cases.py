@@ -17,7 +17,7 @@ from packer import MERGED, deliver, unpack
 from protocol import (CARE_MASK, CONFIG_IN_SWATH, DRAIN_STEPS, EARLY_START, LINE_FORMAT, RECORD_CAP,
                       REF_LINE_START, REF_SWATH_END, REF_SWATH_START, REF_VALID, SEGMENT_LIMITS,
                       STREAM_MISMATCH, SWATH_END_FORMAT, TEST_CONFIG, TEST_LINE_START, TEST_SWATH_END,
-                      TEST_SWATH_START)
+                      TEST_SWATH_START, TEST_VALID)
 from resampler import resample_row
 from scenes import ColumnAlternation, Flat, RowPattern, Scene, Texture
 from stimulus import SWATH_GAP, Stimulus, SwathCycles
@@ -938,6 +938,148 @@ def case_start_while_stalled():
         waiting = waiting_at(result, 0, second_swath.start_edge)
         require(len(waiting) == 17 and waiting[-1] >> 63, f"{len(waiting)} records waiting at the start")
     return Case(stimulus, FLAG_EXACT, [check], drops_fixed=True)
+
+
+# Drain lengths, in edges from the last word, at which a stray swath start
+# cuts a swath, and the words of its drain rows that hold defects
+STRAY_GAPS         = (1, 350, 700)
+DRAIN_DEFECT_WORDS = (12, 30, 60, 120, 150, 230)
+IGNORED_CARE       = 0x00FF00FF
+IGNORED_CAP        = 2
+
+
+def bare_start(seed):
+    """Word 0 of row 0 on both streams, with both line starts low."""
+    scene = textured_scene(1, seed, [[(0.0, 0.0)] * 4], defects=0)
+    cycles = SwathCycles(scene.test, scene.ref)
+    cycles.clear_bits(0, 0, TEST_LINE_START | REF_LINE_START)
+    cycles.truncate(0, 0, extra=1)
+    return cycles
+
+
+@case
+def case_start_rules():
+    stimulus = Stimulus()
+    stimulus.reset(8)
+    shifts = [[(0.1, -0.05), (-0.1, 0.05), (0.05, 0.1), (-0.05, -0.1)]]
+
+    # Swath start without line starts at edge 4 after release
+    stimulus.idle(3)
+    stimulus.swath(bare_start(1501))
+    stimulus.idle(200)
+
+    # The same word early, halfway and late in the drain of a complete swath
+    drained = []
+    for number, gap in enumerate(STRAY_GAPS):
+        scene = textured_scene(32, 1510 + number, shifts, defects=0)
+        scene.scatter(30, range(0, 28), range(LINE_PIXELS), low=600)
+        for row in (29, 30, 31):
+            for word in DRAIN_DEFECT_WORDS:
+                scene.plant(row, 4 * word + 1, 1400)
+        stimulus.swath(SwathCycles(scene.test, scene.ref), early=True)
+        stimulus.idle_until(stimulus.last_swath_word + gap)
+        drained.append(len(stimulus))
+        stimulus.swath(bare_start(1520 + number), early=True)
+        stimulus.idle(100)
+
+    # Swath abandoned by a word on the test stream alone, then configuration
+    # words with start markers, which must neither open a swath nor write
+    abandoned = textured_scene(4, 1530, shifts, defects=0)
+    cycles = SwathCycles(abandoned.test, abandoned.ref)
+    cycles.clear_bits(2, 2, REF_VALID)
+    cycles.truncate(2, 2, extra=1)
+    stimulus.swath(cycles, early=True)
+    test_markers = TEST_SWATH_START | TEST_LINE_START
+    both_markers = test_markers | REF_VALID | REF_SWATH_START | REF_LINE_START
+    ignored = []
+    for address, value, markers in ((CARE_MASK, IGNORED_CARE, test_markers),
+                                    (CARE_MASK, IGNORED_CARE, both_markers),
+                                    (RECORD_CAP, IGNORED_CAP, both_markers)):
+        stimulus.idle(34)
+        ignored.append(len(stimulus))
+        stimulus.config(address, value, markers)
+    stimulus.idle(100)
+
+    # A real swath start, whose records show the configuration in force
+    final = textured_scene(32, 1540, shifts, defects=0)
+    final.scatter(60, range(0, 32), range(LINE_PIXELS), low=600)
+    stimulus.swath(SwathCycles(final.test, final.ref), early=True)
+    stimulus.idle(SWATH_GAP + 200)
+
+    # Swath start without line starts in an idle block, and the rest of its rows
+    idle_start = textured_scene(3, 1550, shifts, defects=20)
+    cycles = SwathCycles(idle_start.test, idle_start.ref)
+    cycles.clear_bits(0, 0, TEST_LINE_START | REF_LINE_START)
+    cycles.truncate(2, 100)
+    idle_line = len(stimulus)
+    stimulus.swath(cycles)
+    stimulus.idle(64)
+
+    def check(result):
+        stream = result.stream
+        swaths = stream.swaths
+        kinds = [(swath.end_kind, swath.flags, swath.rows) for swath in swaths]
+        wanted = ([("error", LINE_FORMAT, 0)] + [("early", EARLY_START, 32), ("error", LINE_FORMAT, 0)] * 3
+                  + [("error", STREAM_MISMATCH, 2), ("normal", 0, 32), ("error", LINE_FORMAT, 0)])
+        require(kinds == wanted, f"swaths {kinds}")
+        ends = end_records(result.exact)
+        require(len(ends) == len(swaths), f"{len(ends)} end-of-swath records for {len(swaths)} swaths")
+        for end, swath in zip(ends, swaths):
+            require(end["sequence"] == swath.sequence and end["flags"] == swath.flags,
+                    f"swath {swath.index}: end-of-swath record {end}")
+        require(all(one["sequence"] != other["sequence"] for one, other in zip(ends, ends[1:])),
+                f"sequence bits {[end['sequence'] for end in ends]}")
+
+        # Every stray start is a valid word on both streams without line starts
+        bare = [swaths[0], swaths[2], swaths[4], swaths[6], swaths[9]]
+        for swath in bare:
+            bits = stimulus.control[swath.start_edge - 1]
+            require(bits & TEST_VALID and bits & REF_VALID and bits & TEST_SWATH_START
+                    and bits & REF_SWATH_START and not bits & (TEST_LINE_START | REF_LINE_START),
+                    f"swath {swath.index}: start word {bits:x}")
+        released = stream.reset_lines[-1][1] + 1
+        require(swaths[0].start_edge - released == 4, "first start is not at edge 4 after release")
+
+        # Early, halfway and late in the drain, with the drain made so far
+        groups = swath_groups(result.exact)
+        for number, gap in enumerate(STRAY_GAPS):
+            old, new = swaths[1 + 2 * number], swaths[2 + 2 * number]
+            require(new.start_edge == drained[number] + 1 and new.start_edge - old.end_word_edge == gap
+                    and old.cut_edge == new.start_edge, f"stray start {number} at gap {gap}")
+            made = {(record["row"], record["word"]) for record in drain_rows(groups[1 + 2 * number])}
+            planted = {(row, word) for row in (29, 30, 31) for word in DRAIN_DEFECT_WORDS}
+            require(made <= planted, f"gap {gap}: drain records {sorted(made - planted)} not planted")
+            require(planted - made, f"gap {gap}: every drain record made")
+            require(bool(made) == (gap > 1), f"gap {gap}: drain records {sorted(made)}")
+
+        # Configuration words after the abandon change nothing
+        lost, following = swaths[7], swaths[8]
+        written = {edge for edge, _, _ in stream.config_writes}
+        for line in ignored:
+            bits = stimulus.control[line]
+            require(bits & TEST_CONFIG and bits & TEST_SWATH_START and bits & TEST_LINE_START,
+                    f"line {line}: configuration word without start markers")
+            require(lost.cut_edge < line + 1 < following.start_edge, f"line {line} is not after the abandon")
+            require(line + 1 not in written, f"line {line} was written")
+        require(sorted(bool(stimulus.control[line] & REF_VALID) for line in ignored) == [False, True, True],
+                "configuration words need ref_valid low and high")
+        require(following.config.care_mask != IGNORED_CARE and following.config.record_cap != IGNORED_CAP,
+                "configuration of the swath after the abandon")
+
+        # The ignored values would remove records of the following swath
+        records = groups[8]
+        segments = {record["word"] // SEGMENT_WORDS for record in records}
+        require({1, 3} <= segments, f"records of the last full swath in segments {sorted(segments)}")
+        bands = [sum(1 for record in records if record["row"] // 16 == band) for band in (0, 1)]
+        require(min(bands) > IGNORED_CAP, f"records per band {bands}")
+
+        # The last stray start meets an idle block, and the words after it are ignored
+        last = swaths[9]
+        require(last.start_edge == idle_line + 1
+                and last.start_edge > following.end_word_edge + DRAIN_STEPS + 100, "start in idle")
+        later = [bits for bits in stimulus.control[idle_line + 1:] if bits & TEST_LINE_START]
+        require(len(later) == 2, f"{len(later)} line starts after the start in idle")
+    return Case(stimulus, FLAG_EXACT, [check])
 
 
 def fixed_under_delays(result):

@@ -217,15 +217,17 @@ def decode(control, test, ref, tail_edges=0):
 
         close_drain(edge)
         test_valid = bool(bits & TEST_VALID)
-        start = test_valid and bits & TEST_SWATH_START and bits & TEST_LINE_START
+        start = test_valid and bits & TEST_SWATH_START
 
-        # Outside a swath
+        # Outside a swath. A configuration word is never a swath start, and
+        # after an error its write is ignored until the next swath start.
         if mode in ("idle", "drain", "abandoned"):
-            if mode != "abandoned" and test_valid and bits & TEST_CONFIG:
-                address = test_word >> 40 & 0xFF
-                value = test_word & ((1 << 40) - 1)
-                shadow.write(address, value)
-                config_writes.append((edge, address, value))
+            if test_valid and bits & TEST_CONFIG:
+                if mode != "abandoned":
+                    address = test_word >> 40 & 0xFF
+                    value = test_word & ((1 << 40) - 1)
+                    shadow.write(address, value)
+                    config_writes.append((edge, address, value))
                 continue
             if not start:
                 continue

@@ -107,8 +107,8 @@ class Stimulus:
     def idle_until(self, cycle):
         self.idle(max(0, cycle - len(self)))
 
-    def config(self, address, value):
-        self.append(TEST_VALID | TEST_CONFIG, (address & 0xFF) << 40 | (value & ((1 << 40) - 1)))
+    def config(self, address, value, markers=0):
+        self.append(TEST_VALID | TEST_CONFIG | markers, (address & 0xFF) << 40 | (value & ((1 << 40) - 1)))
 
     def swath(self, cycles, early=False):
         first = len(self)

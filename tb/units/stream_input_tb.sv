@@ -8,7 +8,7 @@ module stream_input_tb;
 
     localparam int STIMULUS_BITS = 112;
     localparam int EXPECTED_BITS = 116;
-    localparam int MAX_CYCLES    = 131072;
+    localparam int MAX_CYCLES    = 262144;
     localparam int MAX_REPORTS   = 10;
     localparam int ROWS_FULL     = 16384;
 

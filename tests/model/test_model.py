@@ -6,11 +6,13 @@ import numpy as np
 import pytest
 
 import gen_cases
+import gen_long_swath
 from correlator import OFFSETS, BandSums, band_sums, offset_index
-from d2d_model import check_case, is_subsequence, run
+from d2d_model import check_case, is_subsequence, read_hex, run
 from fitter import block_float, fit, fit_scores
-from packer import EndStatus, defect_record, end_record
-from protocol import CARE_MASK, LINE_FORMAT, EARLY_START, REF_LINE_START, TEST_LINE_START, decode
+from packer import EndStatus, defect_record, end_record, unpack
+from protocol import (CARE_MASK, EARLY_START, LINE_FORMAT, RECORD_CAP, REF_LINE_START, REF_SWATH_START,
+                      REF_VALID, ROW_LIMIT, STREAM_MISMATCH, TEST_LINE_START, TEST_SWATH_START, decode)
 from resampler import COEFFICIENTS, resample_pixel, resample_row
 from scenes import Flat, Scene, Texture
 from stimulus import Stimulus, SwathCycles
@@ -265,6 +267,93 @@ def test_start_in_drain_is_early():
     assert result.exact == [end_record(1, 32, 0, EARLY_START, 0), end_record(0, 32, 0, 0, 0)]
 
 
+def bare_start():
+    """Word 0 of row 0 on both streams with both line starts low, alone."""
+    cycles = SwathCycles(*flat_swath(rows=1))
+    cycles.clear_bits(0, 0, TEST_LINE_START | REF_LINE_START)
+    cycles.truncate(0, 0, extra=1)
+    return cycles
+
+
+def test_start_without_line_start_fails_line_format():
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(10)
+    stimulus.swath(bare_start())
+    stimulus.idle(200)
+    stimulus.swath(SwathCycles(*flat_swath()), early=True)
+    result = run(stimulus.control, stimulus.test, stimulus.ref, 1000)
+    assert [swath.sequence for swath in result.stream.swaths] == [1, 0]
+    assert result.exact == [end_record(1, 0, 0, LINE_FORMAT, 0), end_record(0, 32, 0, 0, 0)]
+
+
+@pytest.mark.parametrize("gap", [1, 350, 700])
+def test_start_without_line_start_in_drain_is_early(gap):
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(3)
+    stimulus.swath(SwathCycles(*flat_swath()))
+    stimulus.idle_until(stimulus.last_swath_word + gap)
+    stimulus.swath(bare_start(), early=True)
+    result = run(stimulus.control, stimulus.test, stimulus.ref, 1000)
+    old, new = result.stream.swaths
+    assert new.start_edge - old.end_word_edge == gap
+    assert result.exact == [end_record(1, 32, 0, EARLY_START, 0), end_record(0, 0, 0, LINE_FORMAT, 0)]
+
+
+@pytest.mark.parametrize("ref_markers", [0, REF_VALID | REF_SWATH_START | REF_LINE_START],
+                         ids=["ref_valid_low", "ref_valid_high"])
+def test_configuration_word_after_an_error_is_ignored(ref_markers):
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(3)
+    cycles = SwathCycles(*flat_swath())
+    cycles.clear_bits(2, 2, REF_VALID)
+    cycles.truncate(2, 2, extra=1)
+    stimulus.swath(cycles)
+    stimulus.idle(34)
+    stimulus.config(CARE_MASK, 0x00FF00FF, TEST_SWATH_START | TEST_LINE_START | ref_markers)
+    stimulus.config(RECORD_CAP, 0)
+    stimulus.idle(20)
+    test, ref = flat_swath()
+    test[5, 10] += 500
+    stimulus.swath(SwathCycles(test, ref), early=True)
+    result = run(stimulus.control, stimulus.test, stimulus.ref, 1000)
+    assert result.stream.config_writes == []
+    assert [swath.sequence for swath in result.stream.swaths] == [1, 0]
+    assert result.exact == [end_record(1, 2, 0, STREAM_MISMATCH, 0), 0x00050244001F0000,
+                            end_record(0, 32, 0, 0, 1)]
+
+
+@pytest.mark.parametrize("gap", [1, 300, 1000])
+def test_configuration_word_with_markers_between_swaths_is_written(gap):
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(3)
+    stimulus.swath(SwathCycles(*flat_swath()))
+    stimulus.idle_until(stimulus.last_swath_word + gap)
+    markers = TEST_SWATH_START | TEST_LINE_START | REF_VALID | REF_SWATH_START | REF_LINE_START
+    stimulus.config(CARE_MASK, 0x00FF00FF, markers)
+    stimulus.idle(1000)
+    stimulus.swath(SwathCycles(*flat_swath()))
+    result = run(stimulus.control, stimulus.test, stimulus.ref, 1000)
+    assert [write[1:] for write in result.stream.config_writes] == [(CARE_MASK, 0x00FF00FF)]
+    assert [swath.config.care_mask for swath in result.stream.swaths] == [0xFFFFFFFF, 0x00FF00FF]
+    assert result.exact == [end_record(1, 32, 0, 0, 0), end_record(0, 32, 0, 0, 0)]
+
+
+def test_full_height_swath_keeps_its_last_rows():
+    stimulus = gen_long_swath.build(ROW_LIMIT)
+    result = run(stimulus.control, stimulus.test, stimulus.ref, 0)
+    records = [unpack(record) for record in result.exact]
+    assert [record.get("row") for record in records[:-1]] == list(range(ROW_LIMIT - 4, ROW_LIMIT))
+    assert all(record["word"] == 192 and record["polarity"] == 4 and record["magnitudes"] == (0, 0, 37, 0)
+               for record in records[:-1])
+    assert records[-1] == {"type": "end", "sequence": 1, "rows": ROW_LIMIT - 1, "dropped": 0, "flags": 0,
+                           "accepted": 4}
+    assert result.exact == read_hex(gen_long_swath.FOLDER / "expected.hex")
+
+
 def test_subsequence():
     assert is_subsequence([1, 3], [1, 2, 3])
     assert not is_subsequence([3, 1], [1, 2, 3])
@@ -274,7 +363,7 @@ def test_subsequence():
 # Case files
 # ============================================================================
 
-@pytest.mark.parametrize("name", ["idle", "protocol"])
+@pytest.mark.parametrize("name", ["idle", "protocol", "start_rules"])
 def test_case_files_read_back(name, tmp_path):
     gen_cases.generate(name, tmp_path, verbose=False)
     assert check_case(tmp_path / name) == []

@@ -40,11 +40,13 @@ def pixel_word(rng, line_start=0, swath_start=0, swath_end=0):
     return word
 
 
-def config_word(rng, address, value, ref_valid=None):
+def config_word(rng, address, value, ref_valid=None, markers=0):
     word = idle_word()
-    word.update(tv=1, tcfg=1, test=(address << 40) | value)
+    word.update(tv=1, tcfg=1, test=(address << 40) | value, tls=markers, tss=markers)
     word["rv"] = rng.getrandbits(1) if ref_valid is None else ref_valid
     word["ref"] = rng.getrandbits(48)
+    if word["rv"]:
+        word.update(rls=markers, rss=markers)
     return word
 
 
@@ -134,12 +136,15 @@ class StreamInput:
 
         opened = False
         if word is not None:
-            is_start = word["tv"] and word["tss"] and word["tls"]
-            is_config = word["tv"] and word["tcfg"] and mode in ("idle", "drain")
+            # Outside a swath a configuration word is never a swath start, and
+            # after an error its write is ignored
+            is_start = word["tv"] and word["tss"]
+            is_config = word["tv"] and word["tcfg"] and mode != "swath"
             if is_config:
-                out["config_write"] = 1
-                out["config_address"] = word["test"] >> 40
-                out["config_value"] = word["test"] & ((1 << 40) - 1)
+                if mode != "abandoned":
+                    out["config_write"] = 1
+                    out["config_address"] = word["test"] >> 40
+                    out["config_value"] = word["test"] & ((1 << 40) - 1)
             elif mode != "swath" and is_start:
                 opened = True
                 if mode == "drain":
@@ -243,8 +248,8 @@ class Scenario:
     def idle(self, cycles, rst_n=1):
         self.words.extend(idle_word(rst_n) for _ in range(cycles))
 
-    def config(self, address, value, ref_valid=None):
-        self.words.append(config_word(self.rng, address, value, ref_valid))
+    def config(self, address, value, ref_valid=None, markers=0):
+        self.words.append(config_word(self.rng, address, value, ref_valid, markers))
 
     def swath(self, rows, gap=0.0, faults=None, stop=None):
         """A swath with idle gaps; faults maps (row, word) to an edit of that word."""
@@ -317,8 +322,12 @@ def build(seed):
     s.swath(40, faults={(20, 255): lambda w: w.update(tse=1, rse=1)}, stop=(22, 0))
     s.idle(3)
 
-    # Swath start with an error opens and abandons at once
+    # After an abandon a start word with test_config set is an ignored
+    # configuration word, and a swath start with an error opens and abandons
+    # at once
     s.swath(32, faults={(0, 0): lambda w: w.update(tcfg=1)}, stop=(0, 3))
+    s.idle(3)
+    s.swath(32, faults={(0, 0): lambda w: w.update(tse=1, rse=1)}, stop=(0, 3))
     s.idle(3)
 
     # Early start during the drain, then a normal three-band swath
@@ -364,11 +373,66 @@ def build(seed):
     s.swath(32, faults={(0, 0): lambda w: w.update(tcfg=1)}, stop=(0, 3))
     s.idle(3)
 
+    # Swath start without line_start in idle, with the rest of its rows, on
+    # the test stream alone, and with ref_valid low
+    s.swath(32, faults={(0, 0): lambda w: w.update(tls=0, rls=0)}, stop=(2, 0))
+    s.idle(3)
+    s.swath(32, faults={(0, 0): lambda w: w.update(tls=0)}, stop=(0, 5))
+    s.idle(3)
+    s.swath(32, faults={(0, 0): lambda w: w.update(tls=0, rls=0, rv=0)}, stop=(0, 5))
+    s.idle(3)
+
+    # The same word right after the last swath word, halfway through the
+    # drain and with the last drain word
+    for gap in (0, 383, 767):
+        s.swath(32)
+        s.idle(gap)
+        s.swath(32, faults={(0, 0): lambda w: w.update(tls=0, rls=0)}, stop=(1, 10))
+        s.idle(3)
+
+    # Configuration words after an abandon are ignored up to the next swath
+    # start, with start markers on the test stream alone, on both streams
+    # and without markers
+    s.swath(32, faults={(2, 2): lambda w: w.update(rv=0)}, stop=(2, 3))
+    s.idle(34)
+    s.config(0x10, 0x00FF_00FF, ref_valid=0, markers=1)
+    s.idle(5)
+    s.config(0x10, 0x00FF_00FF, ref_valid=1, markers=1)
+    s.idle(5)
+    s.config(0x11, 0x05)
+    s.idle(5)
+
+    # A failed swath start leaves them ignored. After a complete swath they
+    # are written again, in its drain and in idle.
+    s.swath(32, faults={(0, 0): lambda w: w.update(tls=0, rls=0)}, stop=(0, 1))
+    s.config(0x10, 0x0F0F_0F0F, ref_valid=1, markers=1)
+    s.idle(3)
+    s.config(0x11, 0x06, ref_valid=0, markers=1)
+    s.swath(32)
+    s.idle(20)
+    s.config(0x10, 0x00FF_00FF, ref_valid=1, markers=1)
+    s.idle(800)
+    s.config(0x11, 0x07, ref_valid=0, markers=1)
+    s.idle(3)
+
+    # Configuration word with markers right after the abandoning word, then a
+    # swath start in the next cycle
+    s.swath(32, faults={(1, 0): lambda w: w.update(tcfg=1)}, stop=(1, 1))
+    s.config(0x02, 0x555_5555_5555, ref_valid=1, markers=1)
+    s.swath(32, faults={(0, 3): lambda w: w.update(rv=0)}, stop=(0, 4))
+    s.idle(3)
+
     # Reset in mid-swath, words ignored, access at edge 3
     s.swath(32, stop=(4, 100))
     s.idle(2, rst_n=0)
     s.swath(32, stop=(0, 2))
     s.swath(32, stop=(2, 0))
+    s.idle(10)
+
+    # Swath start without line_start at the first edge after reset that takes it
+    s.idle(2, rst_n=0)
+    s.idle(2)
+    s.swath(32, faults={(0, 0): lambda w: w.update(tls=0, rls=0)}, stop=(1, 4))
     s.idle(10)
     return s.words
 

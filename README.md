@@ -139,7 +139,9 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the unit testbenches and the model's tests, the layout flow at full
+checks, the unit testbenches, the testbench of a swath of the full 16,384
+rows and its 16,368-row control (`tb/run_bench.sh`, which also runs the
+top-level cases outside sign-off), the model's tests, the layout flow at full
 size through detailed routing and its ECO, the flow check, the floorplan
 check, the early sign-off run on the placed design, and the equivalence of
 the routed netlist with the RTL.
