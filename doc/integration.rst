@@ -60,16 +60,16 @@ SRAMs (block specification, section 10.3).
 
 The block's share of the chip's static IR-drop budget is 3% of the supply
 per net. The figures in the following table are taken from the sign-off
-run of release 1.2 on the layout of commit ``9d216ba`` (run record
-"Release 1.2", section 2), and the power at full load from ``make power``
+run of release 1.3 on the layout of commit ``f2b7fbc`` (run record
+"Release 1.3", section 2), and the power at full load from ``make power``
 on the same layout.
 
 =============================== ==================== ===============================
-Item                            Limit                Measured, release 1.2
+Item                            Limit                Measured, release 1.3
 =============================== ==================== ===============================
-Static IR drop, each supply     3% (36 mV)           0.22% (2.7 mV) on VDD, 0.22% on VSS
-Power, typical corner, sign-off none                 246.1 mW, 52.1 mW in the SRAMs
-Power at full load, with delays none                 248.5 mW of cells, 51.9 mW in the SRAMs
+Static IR drop, each supply     3% (36 mV)           0.24% (2.9 mV) on VDD, 0.32% on VSS
+Power, typical corner, sign-off none                 246.1 mW, 52.0 mW in the SRAMs
+Power at full load, with delays none                 247.5 mW of cells, 51.9 mW in the SRAMs
 =============================== ==================== ===============================
 
 Sign-off limits a chip's drop to 5% of the supply by default. Within that
@@ -96,26 +96,26 @@ Derate of cells and nets        5% early and late
 
 The block's own clock tree gives the insertion delays and skews in the
 following table, as minimum, mean and maximum latency from ``clk``. They
-were measured with ``make clock-figures`` on the layout of release 1.2
-(run record "Release 1.2"), and the block specification, section 9, gives
+were measured with ``make clock-figures`` on the layout of release 1.3
+(run record "Release 1.3"), and the block specification, section 9, gives
 them by group with their causes.
 
 ======================== ====== ===================== ========= ===================== =========
 Clock pins               Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ======================== ====== ===================== ========= ===================== =========
-All registers            21,140 2.166, 2.282, 2.570   0.404     0.946, 1.037, 1.169   0.223
-Port registers           178    2.226, 2.296, 2.509   0.284     0.986, 1.018, 1.093   0.106
-SRAM clocks              11     1.887, 1.948, 2.030   0.144     0.851, 0.888, 0.919   0.068
+All registers            21,140 2.060, 2.134, 2.479   0.420     0.920, 0.978, 1.108   0.188
+Port registers           178    2.096, 2.152, 2.315   0.220     0.924, 0.965, 1.031   0.107
+SRAM clocks              11     1.743, 1.846, 1.957   0.215     0.809, 0.842, 0.881   0.072
 ======================== ====== ===================== ========= ===================== =========
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore treat the block's
-mean insertion delay (2.272 ns slow, 1.034 ns fast, the mean that the
+mean insertion delay (2.128 ns slow, 0.976 ns fast, the mean that the
 release's sign-off run took for the port budgets) as the latency of
 ``clk``, as the Liberty views do. Sign-off found the port
-registers within 0.242 ns of each other at the slow corner (0.225 ns on
-release 1.1), against its limit of 0.5 ns. The SRAM clocks are fed about
-0.33 ns ahead of the registers on purpose, and sign-off's clock skew
+registers within 0.190 ns of each other at the slow corner (0.242 ns on
+release 1.2), against its limit of 0.5 ns. The SRAM clocks are fed about
+0.29 ns ahead of the registers on purpose, and sign-off's clock skew
 leaves them out.
 
 5 Timing at the boundary
@@ -259,21 +259,13 @@ to 4.
 11 Open items
 =============
 
-The items that are open on the layout of release 1.2 (commit ``9d216ba``,
-run record "Release 1.2") are given in the following table with their
+The items that are open on the layout of release 1.3 (commit ``f2b7fbc``,
+run record "Release 1.3") are given in the following table with their
 figures.
 
 =================== ============================================ ==========================================
 Item                Figure                                       Closed by
 =================== ============================================ ==========================================
-RTL register match  sign-off's ``rtl`` check fails: 5,702 of     finding what the check cannot pair in the
-                    17,518 registers' next states reported       routed netlist; it passes on the same
-                    different, with 3,623 registers of the RTL   netlist after the clock tree stage, and
-                    and 3,622 of the netlist without a partner.  passed on the first release 1.2 layout
-                    The project's equivalence job proves the
-                    final netlist equal to the RTL, and
-                    sign-off's ``equiv`` proves it equal to the
-                    synthesized netlist
 Mutation check      25 of 30 caught (26 needed) in the recording a proof limit that lets the sign-off
                     runs, open under its ``tool:`` row; a        tool's proofs end in every run
                     release run fails it because nothing may
@@ -296,19 +288,19 @@ Wells markers       1,552 ``NW.b1`` markers in sign-off's wells  sign-off keepin
                     deck on the block's own GDS with the kit's
                     SRAM layouts writes no marker
 Density rules       not run by sign-off. The kit's density deck  the chip's metal fill over the block, and
-                    run by hand on the block's GDS: Activ 35.4%  a density run on the chip's GDS after it
-                    and GatPoly 18.8% meet their limits; every
-                    metal is under its global minimum (Metal1
-                    32.5%, Metal2 16.0%, Metal3 20.1%, Metal4
-                    16.4%, Metal5 8.1% against 35%; TopMetal1
-                    5.7% and TopMetal2 0% against 25%), and 69
-                    windows of 800 um miss the Metal2 to Metal5
+                    run by hand on the block's GDS: Activ and    a density run on the chip's GDS after it
+                    GatPoly meet their limits; every metal is
+                    under its global minimum (Metal1 32.6%,
+                    Metal2 15.7%, Metal3 20.4%, Metal4 15.7%,
+                    Metal5 8.5% against 35%; TopMetal1 5.7% and
+                    TopMetal2 0% against 25%), and 68 windows
+                    of 800 um miss the Metal2 to Metal5
                     coverage. The block has no fill of its own
 =================== ============================================ ==========================================
 
 The kit's extra DRC rules, which whole sign-off runs leave out at this
-size, passed with no marker counted in a drc-only run on the release 1.2 layout (run
-record "Release 1.2", section 5), as on release 1.1.
+size, passed with no marker counted in a drc-only run on the release 1.3 layout (run
+record "Release 1.3", section 5), as on releases 1.1 and 1.2.
 
 Release 1.1 closed three items of release 1.0: the registers' clock pins
 now spread over 0.393 ns at the slow corner (1.228 ns), no tie net is
@@ -320,16 +312,23 @@ the cause of the wells markers, which stay open as above.
 Release 1.2 met its power, area and buffer targets (248.5 mW at full load
 against 254 mW, 2,657,040 um2 of cells and 23,436 layout buffers against
 release 1.1's 2,687,781 um2 and 23,996), and its longest tie net is
-95.3 um. Its final netlist is proved equal to the RTL by the project's
-equivalence job as well as by sign-off.
+95.3 um. Sign-off's ``rtl`` check failed on its layout.
+
+Release 1.3 repaired three faults of the stream input (a 16,384-row
+swath, a swath start without ``line_start``, and a configuration word with
+start markers after a protocol error) and passes sign-off's ``rtl`` check,
+with full-load power 247.5 mW, 2,665,506 um2 of cells, 23,428 layout
+buffers and the longest tie net 97.7 um. Its final netlist is proved equal
+to the RTL by the project's equivalence job as well as by sign-off.
 
 A gate-level simulation of the block with the SDF of the layout reports
 hold violations at the SRAMs' inputs: the kit's SRAM model keeps a fixed
 hold limit of 1.0 ns, which the SDF does not replace. Against the kit's
 Liberty every SRAM input meets hold with at least 0.134 ns to spare at the
-typical corner (run record "Release 1.1", section 4), and with at least
-0.116 ns on release 1.2 (run record "Release 1.2", section 4), whose
-full-load simulation of ``make power`` gave 166,776 such reports. An
+typical corner (run record "Release 1.1", section 4), with at least
+0.116 ns on release 1.2 and with at least 0.105 ns on release 1.3 (run
+record "Release 1.3", section 4), whose full-load simulation of ``make
+power`` gave 91,963 such reports. An
 integrator's simulation will show the same reports.
 
 The pin, supply and scan chain tables and the clock figures come from the

@@ -316,7 +316,7 @@ The clock tree of the release layout gives the insertion delays in the
 following table. They were measured with ``make clock-figures`` in the
 functional mode at the slow and the fast corner, each in a session of its
 own with the parasitics of the hand-off views, on the layout of release
-1.2 (run record "Release 1.2"). The latency of a clock pin is taken midway
+1.3 (run record "Release 1.3"). The latency of a clock pin is taken midway
 between its early and its late arrival, as sign-off takes it, and is given
 as minimum, mean and maximum. Port registers capture the stream inputs and
 ``defect_ready`` or drive the defect outputs.
@@ -324,39 +324,37 @@ as minimum, mean and maximum. Port registers capture the stream inputs and
 ========================== ====== ===================== ========= ===================== =========
 Clock pins                 Pins   Slow latency (ns)     Slow skew Fast latency (ns)     Fast skew
 ========================== ====== ===================== ========= ===================== =========
-SRAM clocks (``A_CLK``)    11     1.887, 1.948, 2.030   0.144     0.851, 0.888, 0.919   0.068
-Port registers             178    2.226, 2.296, 2.509   0.284     0.986, 1.018, 1.093   0.106
-Other registers            20,962 2.166, 2.281, 2.570   0.404     0.946, 1.037, 1.169   0.223
-SRAM read capture          528    2.253, 2.334, 2.400   0.147     0.992, 1.041, 1.085   0.093
-Delayed by the ECO         58     2.339, 2.422, 2.570   0.231     1.034, 1.080, 1.169   0.135
-Not delayed by the ECO     21,082 2.166, 2.281, 2.528   0.361     0.946, 1.036, 1.156   0.210
-All registers              21,140 2.166, 2.282, 2.570   0.404     0.946, 1.037, 1.169   0.223
+SRAM clocks (``A_CLK``)    11     1.743, 1.846, 1.957   0.215     0.809, 0.842, 0.881   0.072
+Port registers             178    2.096, 2.152, 2.315   0.220     0.924, 0.965, 1.031   0.107
+Other registers            20,962 2.060, 2.134, 2.479   0.420     0.920, 0.978, 1.108   0.188
+SRAM read capture          528    2.118, 2.191, 2.244   0.126     0.943, 0.992, 1.030   0.088
+Delayed by the ECO         154    2.186, 2.300, 2.479   0.293     0.989, 1.035, 1.108   0.119
+Not delayed by the ECO     20,986 2.060, 2.133, 2.423   0.363     0.920, 0.978, 1.095   0.176
+All registers              21,140 2.060, 2.134, 2.479   0.420     0.920, 0.978, 1.108   0.188
 ========================== ====== ===================== ========= ===================== =========
 
-The SRAM clock pins lead the mean register by 0.334 ns at the slow corner,
+The SRAM clock pins lead the mean register by 0.288 ns at the slow corner,
 against the designed advance of 0.3 ns (``sram_clock_advance`` in the
-layout settings), and the read capture registers by 0.386 ns. At the fast
-corner the lead is 0.149 ns, because the SRAM taps are fitted at the slow
+layout settings), and the read capture registers by 0.345 ns. At the fast
+corner the lead is 0.136 ns, because the SRAM taps are fitted at the slow
 corner and every delay shrinks.
 
-The synchronized reset reaches the last of its 1,682 reset pins 5.295 ns
-after the clock edge at ``clk`` at the slow corner (2.413 ns at the fast
-corner), with 2.805 ns of recovery slack to that pin and at least 2.753 ns
-to any pin of the tree. The second synchronizer stage is clocked at
-2.225 ns (2.336 ns late), so 2.96 ns pass from its clock pin to the last
-reset pin: 0.39 ns in the stage itself, which drives only the scan bypass
+The synchronized reset reaches the last of its 1,682 reset pins 5.038 ns
+after the clock edge at ``clk`` at the slow corner (2.275 ns at the fast
+corner). Sign-off's timing gives at least 2.958 ns of recovery slack to
+any pin of the tree. The second synchronizer stage is clocked at 2.202 ns
+(2.311 ns late), so 2.73 ns pass from its clock pin to the last reset pin:
+0.38 ns in the stage itself, which drives only the scan bypass
 multiplexer and a buffer for its scan successor beside it (0.013 pF), and
-2.57 ns through that multiplexer and the planned reset tree of six buffer
+2.36 ns through that multiplexer and the planned reset tree of six buffer
 levels. The stage, the multiplexer, that buffer and the tree's root are
 locked where placement legalized them. In release 1.1 the stage drove its
 scan successor across the block itself (0.146 pF, 0.95 ns) and the last
-pin was reached at 5.610 ns; on the first release 1.2 layout (commit
-``18e012a``) it was reached at 4.642 ns, with the stage clocked 0.14 ns
-earlier and 0.50 ns less through the multiplexer and the tree, whose
-placement followed that layout's registers. ``rst_n`` reaches
-its three loads (both synchronizer stages and the scan bypass multiplexer)
-by 3.533 ns (1.562 ns at the fast corner) through eight repeaters, the
-first at the pin. Its input delay counts from the mean clock arrival, so
+pin was reached at 5.610 ns, and on release 1.2 at 5.295 ns. The tree's
+placement follows the layout's registers. ``rst_n`` reaches its three
+loads (both synchronizer stages and the scan bypass multiplexer) by
+3.403 ns (1.519 ns at the fast corner) through seven repeaters, the first
+at the pin. Its input delay counts from the mean clock arrival, so
 about 1.2 ns of this is wire and buffers from the pin, against the bound of
 6 ns.
 
@@ -364,19 +362,19 @@ Sign-off reports as clock skew the spread between the earliest and the
 latest register clock pin, each latency taken midway as above, at the mode
 and corner where it is largest. It leaves out the SRAM clock pins and the
 clock gates, so the designed SRAM advance is not part of it. On the
-release 1.2 layout the registers spread by 0.404 ns in the views'
-parasitics (sign-off: 0.402 ns), against 0.393 ns on release 1.1 (sign-off:
-0.408 ns), 1.228 ns on release 1.0, 0.658 ns
+release 1.3 layout the registers spread by 0.420 ns in the views'
+parasitics (sign-off: 0.430 ns), against 0.404 ns on release 1.2
+(sign-off: 0.402 ns), 0.393 ns on release 1.1 (sign-off: 0.408 ns), 1.228 ns on release 1.0, 0.658 ns
 on the layout of commit ``2db8a73`` and 0.999 ns on the closing layout of
 commit ``485c590``. In release 1.0 the latest pins were read capture
 registers of ``reference_slot[5]`` (up to 3.216 ns), whose gated branch
 had been built as four levels of small inverters across the SRAM stack.
 In release 1.1 every read gate stands beside its capture band, and the read
 capture registers lie within 0.143 ns of each other and inside the spread
-of the other registers (0.147 ns on release 1.2). The ECO delays the clock
-of 58 registers through one buffer each to give their logic more time (128
-on release 1.1). The port registers lie within 0.284 ns of each other at
-the slow corner.
+of the other registers (0.126 ns on release 1.3). The ECO delays the clock
+of 154 registers through one or two buffers to give their logic more time
+(58 on release 1.2, 128 on release 1.1). The port registers lie within
+0.220 ns of each other at the slow corner.
 
 Clock gating is in two levels. Unit gates cut the clock of a unit or of a
 correlator segment bank that has no work. Below them, every pipeline and state
@@ -510,9 +508,9 @@ top and ``reset_sync``  198      1,675
 Total                   130,320  2,128,064
 ======================= ======== ================
 
-The RTL of release 1.2 synthesizes to 132,929 cells and 2,158,764 um2
-(release 1.1: 131,652 cells), among them 60,657 in the correlator and
-37,416 in the resampler, with leaf clock gates of up to 32 registers
+The RTL of release 1.3 synthesizes to 133,085 cells and 2,164,566 um2
+(release 1.2: 132,929 cells, release 1.1: 131,652), among them 60,585 in
+the correlator and 37,401 in the resampler, with leaf clock gates of up to 32 registers
 (about five before), and about 1,500 AND gates of the head bank's
 isolation at the top level.
 

@@ -103,6 +103,11 @@ Sign-off, trial W     final            0.021      0.00       0.055      28      
 Release 1.2 scripts   global route     -0.124     -0.12      0.100      28            n/r   2,656,053     ``release_1.2.rst``
 Release 1.2 scripts   ECO              0.046      0.00       0.052      28            0     2,657,040     ``release_1.2.rst``
 Sign-off, ``9d216ba`` final            0.021      0.00       0.055      28            0     2,657,040     ``release_1.2.rst``
+Stream input repair   global route     0.046      0.00       0.100      16            n/r   2,662,260     ``release_1.3.rst``
+Stream input repair   ECO              0.031      0.00       0.032      16            0     2,664,722     ``release_1.3.rst``
+Sign-off, ``ca1da3b`` final            -0.012     -0.01      0.031      16            0     2,664,722     ``release_1.3.rst``
+Two ECO rounds        ECO              0.048      0.00       0.074      16            0     2,665,506     ``release_1.3.rst``
+Sign-off, ``f2b7fbc`` final            0.075      0.00       0.074      16            0     2,665,506     ``release_1.3.rst``
 ===================== ================ ========== ========== ========== ============= ===== ============= ========================
 
 The synthesis figure is the estimate of synthesis itself. The runs up to
@@ -143,7 +148,8 @@ release runs of that layout. ``power_breakdown.rst`` splits release 1.1's
 full-load power by cause, ``power_recovery.rst`` records the fixes and
 attempts of release 1.2 with the routed layouts that ``make power``
 measured, whose rows hold the flow's own figures, and ``release_1.2.rst``
-the release runs of that layout.
+the release runs of that layout. ``release_1.3.rst`` records the layouts
+of the repaired stream input and the release runs of the second.
 
 3 Continuous integration
 ------------------------
@@ -211,13 +217,13 @@ same final DEF, beside sign-off ``rtl`` runs of section 2.1 of run record
 4 Pictures
 ----------
 
-The pictures are of the release 1.2 layout, from the clean clone of
-``9d216ba`` (run record "Release 1.2"). ``layout.png`` is the routed
+The pictures are of the release 1.3 layout, from the clean clone of
+``f2b7fbc`` (run record "Release 1.3"). ``layout.png`` is the routed
 layout that ``make final`` draws (``build/flow/final.png``), scaled to half
 its size with ImageMagick (``convert -resize 50%``). ``placement.png`` is
 the placement by unit that ``make placement-picture
 PLACEMENT_DEF=build/flow/final.def`` draws. ``congestion.png`` is the
-global route's overflow map (``build/flow/routed_overflow.png``): its 28
-tracks of overflow sit at the mouths of the channels on the east side of
-the reference SRAM stack and west of ``test_slot[3]``, and detailed routing
-cleared them.
+global route's overflow map (``build/flow/routed_overflow.png``): its 16
+tracks of overflow in 14 gcells sit at the east edge of the reference SRAM
+stack, by the channel between ``reference_slot[2]`` and ``[3]``, and
+detailed routing cleared them.

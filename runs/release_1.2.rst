@@ -189,6 +189,22 @@ and not with the leaf groups. The project's equivalence job and sign-off's ``equ
 and ``gatesim`` find the final netlist equal to the RTL and to the
 synthesized netlist.
 
+On a later rebuild of ``9d216ba`` (final DEF ``f62d3d43`` again), two runs
+of the check side by side (``--only rtl``, four and six jobs) gave the
+same failure, with the same counts and registers, on the netlist after the
+global route's repair (``10_global_route.odb`` written as DEF, 2,253 s)
+and on the final netlist (2,268 s). So the check's failure comes with the
+global route stage. Against the tree stage's netlist, that stage adds
+2,086 buffers on new load-side nets, resizes cells (399 flip-flops among
+them) and swaps the pins of commutative inputs. No register, register
+output net or net driver is renamed or changed (compared by script on the
+two DEFs). In the check's folder a first proof pass (``&fraig`` and
+``&sat`` at 3,000 conflicts) was followed, 20 minutes in, by a second at
+5,000 conflicts on a larger problem, and 30 minutes in by the third read
+of the RTL. The passing runs of the check made the first pass alone. The
+repaired RTL of release 1.3 passed the check on both of its layouts
+(run record "Release 1.3"), so this cause was not pursued further.
+
 
 3 Targets of this release
 -------------------------
