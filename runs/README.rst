@@ -214,6 +214,17 @@ records of release 1.2 (commit ``eb6bf17``) ``.ci/run`` passed again in
 same final DEF, beside sign-off ``rtl`` runs of section 2.1 of run record
 "Release 1.2".
 
+``.ci/run`` ran in a clean clone of commit ``6bf175e``, the records of
+release 1.3, with an empty build folder and ``HOME`` set to an empty
+folder, and nothing else running. It passed in 1,240 s (21 minutes):
+``lock``, ``design``, ``bench`` and ``coverage`` passed and ``mutants``
+stood open under its ``tool:`` row (25 of 30, the same survivors), all
+seven unit benches passed, the 16,384-row swath and its 16,368-row control
+passed (17 s and 20 s), 52 model tests passed, the floorplan and flow
+checks passed, the early sign-off run was PARTIAL as intended, ``make
+equiv`` proved the final netlist equal to the RTL in 48 s (EQUIVALENT), and
+the layout's final DEF was equal to release 1.3's (MD5 ``6fe78f9d``).
+
 4 Pictures
 ----------
 
